@@ -1,0 +1,15 @@
+// Output clamp of a partition
+
+module ubp_clamp (
+  input  logic d,
+  input  logic enable,
+  output logic q
+);
+
+  sg13g2_and2_1 u_cell (
+    .A (d),
+    .B (enable),
+    .X (q)
+  );
+
+endmodule

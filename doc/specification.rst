@@ -78,7 +78,9 @@ s[2048] = s[2047], and the shift n = TERM_SHIFT:
 
 The product is exact (29 bits signed), the shift is arithmetic (towards minus
 infinity) and sat16 clamps to -32768 to 32767. With n = 1 this is the term
-s - t ds/dt in sample units, rounded down.
+s - t ds/dt in sample units, rounded down. Note that s[-1] only ever meets
+k = 0, so the end rule at sample 0 has no visible effect. TERM_SHIFT is
+sampled at the first beat of each channel.
 
 Geometry
 ~~~~~~~~
@@ -87,7 +89,8 @@ Positions are in units of 1/256 of the voxel pitch. Detector w has the signed
 21-bit position (Px, Py, Pz) from ``u_pos``. Brick b has the signed 13-bit
 voxel origin (ox, oy, oz) from ORIGIN(b). Voxel n = i + 16 j + 256 k
 (i 0 to 15, j 0 to 15, k 0 to 7) of brick b lies at (ox + i, oy + j, oz + k)
-voxels. With ex = 256 (ox + i) - Px, and ey, ez alike, the squared distance
+voxels. The voxel coordinate ox + i reaches 4,110, so it needs 14 bits. With
+ex = 256 (ox + i) - Px, and ey, ez alike, the squared distance
 
 .. math::
 
@@ -126,9 +129,10 @@ unsigned weight for brick b (16 fraction bits). t lies in -2^22 to 2^22 - 1.
 An out-of-range voxel has t = 0.
 
 For the first channel of a pass the voxel sum becomes S = t. For every later
-channel S becomes sat32(S + t), clamped to -2^31 to 2^31 - 1. The shift of 15
-is chosen so that 512 channels at full scale reach at most 2^31 in magnitude:
-512 x 2^22 = 2^31. The saturation is kept for sums that reach the bound.
+channel S becomes S + t. The shift of 15 is chosen so that 512 channels at
+full scale stay inside the 32-bit range: t lies in -4,194,240 to 4,194,112,
+so 512 terms lie in -2,147,450,880 to 2,147,385,344. A pass has at most 512
+channels, so the sum never overflows and needs no saturation.
 
 Results are the 32-bit sums S, in units of 2^-7 of a term's least significant
 bit.

@@ -163,7 +163,7 @@ behind it is in reset.
      - Ports while asserted
      - After release
    * - ``rst_n`` alone
-     - 16 ``clk`` cycles and 10 ``hclk`` cycles (134 ns)
+     - 16 ``clk`` cycles and 10 ``hclk`` cycles (136.2 ns)
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``pwr_en`` low. An AHB access
        that is waiting for the core ends with an ERROR response; one that
        starts ends with ERROR too, with no effect.
@@ -171,12 +171,14 @@ behind it is in reset.
        buffers empty. AHB accesses complete normally from the third ``hclk``
        edge after the release is seen in the ``hclk`` domain.
    * - ``hresetn`` alone
-     - 10 ``hclk`` cycles and 16 ``clk`` cycles (134 ns)
+     - 10 ``hclk`` cycles and 16 ``clk`` cycles (136.2 ns)
      - ``hreadyout`` high, ``hresp`` OKAY, ``irq`` low. A register or memory
        access already handed to the core either completes exactly as issued
        or has no effect; no other register or memory word changes.
-     - The first access after release is served normally. The core keeps
-       running through an ``hresetn`` and loses no data.
+     - The reset ends at the third ``hclk`` edge after ``hresetn`` rises,
+       when its synchronized release takes effect. An access whose address
+       phase is at that edge is served normally. The core keeps running
+       through an ``hresetn`` and loses no data.
    * - Both
      - as above
      - as above
@@ -184,7 +186,10 @@ behind it is in reset.
 
 The minimum length covers the two-flop synchronizers in both directions and
 the request and acknowledge round trip of the register crossing (section
-"Register crossing").
+"Register crossing"). A reset ends for a port when its synchronized release
+takes effect in that port's domain, two edges after the reset pin rises. The
+AHB-Lite master is reset by ``hresetn`` too and must start no transfer before
+then; a transfer that does so sees OKAY and has no effect.
 
 Ingest stream
 -------------
@@ -389,8 +394,8 @@ Commands
      - ARRAY_ON, not ENGINE_BUSY, not BIST_BUSY
      - Runs the power-down sequence; PWR_DONE at its end
    * - BIST_START
-     - ARRAY_ON, not ENGINE_BUSY, no AHB memory access in progress, ingest
-       idle and both stage buffers empty
+     - ARRAY_ON, not BIST_BUSY, not ENGINE_BUSY, no AHB memory access in
+       progress, ingest idle and both stage buffers empty
      - Runs March C- on all 20 macros; BIST_DONE at its end
 
 A command that is not accepted has no effect and sets ERROR.REFUSED.
@@ -440,6 +445,8 @@ Meeting points
        low and drops ``pwr_en`` at once; ERROR.PWR_FAULT. The pass and the
        drain in progress are abandoned: PASS_BUSY and DRAIN_BUSY clear, and
        beats not yet sent are lost. Stage buffers and ingest keep their state.
+       A power fault during BIST ends it with every BIST_FAIL bit set. The
+       top chapter gives the remaining cases.
 
 Register crossing
 -----------------

@@ -428,7 +428,7 @@ Meeting points
      - ERROR, no effect
    * - Broadcast trace write and lane read of a trace bank
      - Never on one address: a channel's words are written into the half of
-       the bank that no voxel in flight reads (see the specification,
+       the bank that no voxel in flight reads (see the partition chapter,
        "Trace banks"). Order free.
    * - AHB access during ``rst_n`` or ``hresetn``
      - See "Reset behaviour at the ports"
@@ -595,7 +595,7 @@ selects the word's meaning:
    * - 3
      - CFG
      - 0 SOUND, 1 to 4 ORIGIN of brick addr-1, 5 PASS
-     - SOUND: [15:0]. ORIGIN: [12:0] ox, [28:16] oy, [44:32] oz. PASS: [9:0] NCHAN
+     - SOUND: [15:0]. ORIGIN: [12:0] ox, [28:16] oy, [44:32] oz. PASS: [9:0] NCHAN, 1 to 512 (the top sends no other value)
 
 A pass is sent as CFG SOUND, CFG ORIGIN 1 to 4, CFG PASS, then for each
 channel c: POS, WGT and TRACE words 0 to 511 in order. The partition takes

@@ -1,0 +1,89 @@
+# laredo-ubp build
+
+SHELL = /bin/bash
+PART_CONFIG = $(CURDIR)/flow/ubp_part/config.mk
+PART_WORK = $(CURDIR)/build/flow
+PART_THREADS ?= 6
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_THREADS)
+PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ubp_part/base
+PART_LOGS = $(PART_WORK)/logs/ihp-sg13g2/ubp_part/base
+PART_REPORTS = $(PART_WORK)/reports/ihp-sg13g2/ubp_part/base
+OPENROAD = openroad -no_init -threads $(PART_THREADS) -exit
+
+# The kit's SRAM Liberty gives A_DOUT a load limit of 6.4e-14 in a library
+# whose unit is the picofarad, which stops repair_design (RSZ-0169). The
+# flows read copies with the 0.064 pF that the load tables end at.
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/flow/lib/$(SRAM)_$(corner).lib)
+
+build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@.tmp
+	grep -q 'max_capacitance  : "0.064"' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-bench ci-top part-clean
+
+# partition flow, stage by stage
+sram-libs: $(SRAM_LIBS)
+
+part-synth: sram-libs
+	$(PART_FLOW) synth
+
+part-floorplan: sram-libs
+	$(PART_FLOW) floorplan
+
+part-place: sram-libs
+	$(PART_FLOW) place
+
+# restart from a stage whose settings changed
+part-clean-floorplan:
+	$(PART_FLOW) clean_floorplan clean_place
+
+part-clean-place:
+	$(PART_FLOW) clean_place
+
+# timing repair on the placed partition, to read the slack that the clock
+# tree stage will start from
+part-place-repair: part-place
+	$(PART_FLOW) 3_6_place_repair_timing
+
+# hold the placed partition to its constraints, macros and supplies
+part-check-place: part-place
+	for mode in flow func shift; do \
+	  PART_RESULTS=$(PART_RESULTS) PART_REPORTS=$(PART_REPORTS) CHECK_MODE=$$mode $(OPENROAD) flow/ubp_part/check_place.tcl || exit 1; \
+	done
+
+# LEF and one Liberty view a corner, each corner in its own session
+part-abstract: part-place
+	for corner in slow fast typ; do \
+	  PART_RESULTS=$(PART_RESULTS) VIEW_CORNER=$$corner VIEW_SESSION=1 $(OPENROAD) flow/ubp_part/abstract.tcl || exit 1; \
+	done
+
+# constraints and taps of the placed partition
+part-early: part-place
+	signoff run signoff/ubp_part.toml --early $(PART_RESULTS)/3_place.odb --out build/signoff/ubp_part.early
+
+# small picture of the placed partition for runs/
+part-image: part-place
+	PART_RESULTS=$(PART_RESULTS) IMAGE=runs/part_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubp_part/image.tcl
+
+ci-part-place: part-check-place part-check-floorplan part-early
+
+# continuous integration: sources and bench, the partition through
+# placement, and the early sign-off of the top on its synthesized netlist
+TOP_NETLIST = build/flow_top/results/ihp-sg13g2/laredo_ubp/base/1_2_yosys.v
+
+ci: ci-bench ci-part-place ci-top
+
+ci-bench:
+	signoff run signoff/ubp_part.toml --only lock,design,bench --out build/signoff/ubp_part.bench
+	signoff run signoff/laredo_ubp.toml --only lock,design,bench --out build/signoff/laredo_ubp.bench
+
+ci-top: top-synth
+	signoff run signoff/laredo_ubp.toml --early $(TOP_NETLIST) --out build/signoff/laredo_ubp.early
+
+part-clean:
+	rm -rf $(PART_RESULTS) $(PART_LOGS) $(PART_REPORTS) $(PART_WORK)/objects/ihp-sg13g2/ubp_part
+
+-include flow/laredo_ubp/rules.mk

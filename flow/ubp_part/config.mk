@@ -1,0 +1,47 @@
+# ubp_part flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_FLOW_DIR = $(PROJECT_ROOT)/flow/ubp_part
+include $(PROJECT_ROOT)/flow/common/ihp.mk
+
+export DESIGN_NAME = ubp_part
+export DESIGN_NICKNAME = ubp_part
+
+# sources and constraints
+PART_VERILOG ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv))
+export VERILOG_FILES = $(PART_VERILOG)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ubp_part_flow.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PART_FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# Floorplan: two SRAMs and the port gap set the width, the placed cell
+# area at 53% utilization the height.
+PART_WIDTH = 1873.44
+PART_HEIGHT ?= 1020.60
+export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA = 1.92 3.78 $(shell echo "$(PART_WIDTH) - 1.92" | bc) $(shell echo "$(PART_HEIGHT) - 3.78" | bc)
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PART_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(PART_FLOW_DIR)/keepout.tcl
+export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(PART_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PLACE_PINS_ARGS = -min_distance 1.44
+
+# placement
+export PLACE_DENSITY ?= 0.60
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PART_FLOW_DIR)/supplies.tcl

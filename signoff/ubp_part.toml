@@ -1,0 +1,43 @@
+# ubp_part sign-off configuration
+include = "signoff/ubp_part.limits.toml"
+design = "designs/ubp_part.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ubp_part/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ubp_part/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ubp_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ubp_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ubp_part_shift.sdc"]
+
+# Partition budgets: every port is registered on both sides of the
+# boundary, so each side takes half of the period, in every mode.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# the top's port driver and load
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "synthesis"
+reason = "synthesis puts the clock gates' test enable on scan_en, which the RTL leaves unread"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops at the floorplan and the two chains are stitched after global placement"

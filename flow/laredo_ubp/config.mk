@@ -1,0 +1,58 @@
+# laredo_ubp flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/laredo_ubp
+include $(PROJECT_ROOT)/flow/common/ihp.mk
+
+export DESIGN_NAME = laredo_ubp
+export DESIGN_NICKNAME = laredo_ubp
+
+# partition abstract, one Liberty view a corner
+PART_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/ubp_part/base
+export ADDITIONAL_LEFS += $(PART_VIEWS)/ubp_part.lef
+export ADDITIONAL_LIBS += $(PART_VIEWS)/ubp_part_slow.lib
+export SLOW_LIB_FILES += $(PART_VIEWS)/ubp_part_slow.lib
+export FAST_LIB_FILES += $(PART_VIEWS)/ubp_part_fast.lib
+export TYP_LIB_FILES += $(PART_VIEWS)/ubp_part_typ.lib
+
+# sources and constraints
+TOP_VERILOG ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+# The partition comes from its Liberty view. Its RTL stays out, since
+# slang gives a blackboxed ubp_part a parameter that the view lacks, and the
+# rest of rtl/part stays in for the units that the top shares.
+PART_VERILOG ?= $(filter-out %/ubp_part.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv)))
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) $(TOP_VERILOG) $(PART_VERILOG)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/laredo_ubp.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# synthesis, with the partition as a hardened macro
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(TOP_FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# floorplan
+# The spine follows from the 1.5:1 outline. A trial run may set its height
+# here (um), and then misses that target.
+export TOP_SPINE_HEIGHT ?=
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/keepout.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 0.05
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

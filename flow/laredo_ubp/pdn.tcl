@@ -1,0 +1,204 @@
+# laredo_ubp power grid
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# supplies, with the partitions on the switched VDD_BP
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VDD_BP -inst_pattern {u_part[0-3]} -pin_pattern {^VDD_BP$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_BP
+
+# Collect the partitions' TopMetal1 supply straps in the partition's frame.
+set part_master [[ord::get_db] findMaster ubp_part]
+set part_straps {}
+foreach mterm [$part_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  set net [expr {[$mterm getSigType] eq "POWER" ? "VDD_BP" : "VSS"}]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      lappend part_straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $net]
+    }
+  }
+}
+set part_straps [lsort -integer -index 0 $part_straps]
+
+# Find an offset for the spine's VDD and VSS straps (10 um wide, 10 um
+# apart, 100 um pitch) that keeps them 5 um clear of the partition straps
+# carried across the spine from both columns.
+set pitch [expr {round(100.0 * $dbu)}]
+set clearance [expr {round(5.0 * $dbu)}]
+set span [expr {round(30.0 * $dbu)}]
+set east_origin [[$block findInst u_part1] getLocation]
+set blocked {}
+foreach origin [list 0 [lindex $east_origin 0]] {
+  foreach strap $part_straps {
+    lappend blocked [list [expr {$origin + [lindex $strap 0] - $clearance}] [expr {$origin + [lindex $strap 1] + $clearance}]]
+  }
+}
+set spine_offset ""
+for {set offset 0} {$offset < $pitch} {incr offset [expr {round(0.48 * $dbu)}]} {
+  set clear 1
+  foreach interval $blocked {
+    set start [expr {([lindex $interval 0] - $offset) % $pitch}]
+    set length [expr {[lindex $interval 1] - [lindex $interval 0]}]
+    if {$start < $span || $start + $length > $pitch} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set spine_offset [expr {double($offset) / $dbu}]
+    break
+  }
+}
+if {$spine_offset eq ""} {
+  error "no gap of 30 um between the partition straps for the spine's straps"
+}
+puts "pdn: spine straps at an offset of $spine_offset um"
+
+# Keep the spine's own straps off the partitions while pdngen runs.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ubp_part"} {
+    lappend partitions $inst
+  }
+}
+set blockages {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer TopMetal1] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Metal1 rails and TopMetal1 straps in the spine, the straps in the gaps
+# that the partitions' own straps leave in both columns
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 10 -spacing 10 -pitch 100 -offset $spine_offset -nets {VDD VSS}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+
+# Metal5 across the macros' Metal4 supply pins
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 2.2 -pitch 17.6 -offset 4 -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+pdngen
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+proc draw_strap {net_name layer_name x_min x_max y_min y_max} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x_min $y_min $x_max $y_max STRIPE
+}
+
+# pdngen cuts VDD over the partitions, which have no VDD pin, so the
+# TopMetal2 straps for the three supplies are drawn here over the whole die.
+# The northmost group lies against the north edge, where the taps are.
+set strap_pitch [expr {round(100.0 * $dbu)}]
+set rail_width [expr {round(16.0 * $dbu)}]
+set rail_step [expr {round(20.0 * $dbu)}]
+set rail_groups 0
+for {set y [expr {[$die yMax] - round(2.0 * $dbu) - 2 * $rail_step - $rail_width}]} {$y > 0} {set y [expr {$y - $strap_pitch}]} {
+  foreach net {VSS VDD_BP VDD} offset {0 1 2} {
+    set bottom [expr {$y + $offset * $rail_step}]
+    draw_strap $net TopMetal2 0 [$die xMax] $bottom [expr {$bottom + $rail_width}]
+  }
+  incr rail_groups
+}
+puts "pdn: $rail_groups groups of TopMetal2 straps for VDD, VDD_BP and VSS"
+
+# Keep TopMetal1 free for the south pins' corridors: find the span of the
+# pins on the south edge.
+set corridor_min [$die xMax]
+set corridor_max [$die xMin]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] > [$die yMin]} continue
+      set corridor_min [expr {min($corridor_min, [$box xMin])}]
+      set corridor_max [expr {max($corridor_max, [$box xMax])}]
+    }
+  }
+}
+set corridor_min [expr {$corridor_min - round(10.0 * $dbu)}]
+set corridor_max [expr {$corridor_max + round(10.0 * $dbu)}]
+
+# Over each column of partitions, draw TopMetal1 on the partitions' straps
+# and carry it across the spine, so that the top carries VDD_BP and VSS
+# from the north taps to the south partitions. VDD runs on the spine's VDD
+# straps, in the gaps between the partitions' strap pairs, from the north
+# edge to the south edge. Over the south partitions it leaves out the pin
+# corridors and stops at the spine there.
+set vdd_width [expr {round(10.0 * $dbu)}]
+set vdd_straps 0
+foreach {south north} [list [$block findInst u_part0] [$block findInst u_part2] [$block findInst u_part1] [$block findInst u_part3]] {
+  set origin_x [[$south getBBox] xMin]
+  set south_y [[$south getBBox] yMin]
+  set north_box [$north getBBox]
+  foreach strap $part_straps {
+    lassign $strap x_min x_max y_min y_max net
+    draw_strap $net TopMetal1 [expr {$origin_x + $x_min}] [expr {$origin_x + $x_max}] [expr {$south_y + $y_min}] [expr {[$north_box yMax] - $y_min}]
+  }
+  set first [expr {round($spine_offset * $dbu)}]
+  for {set x $first} {$x + $vdd_width <= [$north_box xMax]} {incr x $pitch} {
+    if {$x < [$north_box xMin]} continue
+    set bottom [$die yMin]
+    if {$x + $vdd_width > $corridor_min && $x < $corridor_max} {
+      set bottom [[$south getBBox] yMax]
+    }
+    draw_strap VDD TopMetal1 $x [expr {$x + $vdd_width}] $bottom [$north_box yMax]
+    incr vdd_straps
+  }
+}
+puts "pdn: $vdd_straps VDD straps of 10 um, pin corridors from [expr {$corridor_min / double($dbu)}] to [expr {$corridor_max / double($dbu)}] um"
+
+# Connect the drawn straps to TopMetal2.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_BP
+define_pdn_grid -name straps -existing
+add_pdn_connect -grid straps -layers {TopMetal1 TopMetal2}
+pdngen -skip_trim
+
+# Five TopMetal2 taps on each rail's northmost strap
+set tap_width [expr {round(16.0 * $dbu)}]
+set tm2 [$tech findLayer TopMetal2]
+foreach name {VDD VDD_BP VSS} {
+  set net [$block findNet $name]
+  set north_strap ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
+      if {$north_strap eq "" || [$box yMax] > [$north_strap yMax]} {
+        set north_strap $box
+      }
+    }
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  for {set tap 0} {$tap < 5} {incr tap} {
+    set x [expr {round(($tap + 0.5) * [$die xMax] / 5.0)}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tm2 [expr {$x - $tap_width / 2}] [$north_strap yMin] [expr {$x + $tap_width / 2}] [$north_strap yMax]
+    $bpin setPlacementStatus FIRM
+  }
+  puts [format "pdn: %s taps on TopMetal2 at y %.2f um" $name [expr {([$north_strap yMin] + [$north_strap yMax]) / 2.0 / $dbu}]]
+}

@@ -1,0 +1,13 @@
+run,level,stage,mode,wns_ns,tns_ns,hold_ns,overflow,drc,utilization_pct,cell_area_um2,record
+P1,ubp_part,placed,flow,-3.542,-1727.2,-0.669,0,not routed,55.1,509216,P1-first-placement.rst
+P2,ubp_part,placed,func,-3.788,-570.6,-0.655,not run,not routed,52.9,509238,P2-outline-53.rst
+P2,ubp_part,placed and repaired,func,-0.190,-2.3,-0.003,not run,not routed,53.2,516550,P2-outline-53.rst
+P3,ubp_part,placed timing-driven,func,0.146,0,-0.639,not run,not routed,53.1,513994,P3-timing-driven.rst
+P4,ubp_part,placed,func,0.615,0,-0.650,not run,not routed,47.7,400862,P4-revised-rtl.rst
+P5,ubp_part,placed,func,0.647,0,-0.654,not run,not routed,52.9,401967,P5-outline-1020.rst
+P6,ubp_part,placed,func,0.336,0,-0.675,not run,not routed,52.9,401575,P6-placed-partition.rst
+T1,laredo_ubp,floorplan,func,not run,not run,not run,not run,not routed,107,269839,T1-die-1130.rst
+T2,laredo_ubp,placed,func,0.208,0,-0.571,not run,not routed,64.5,349715,T2-trial-spine.rst
+T2,laredo_ubp,placed and repaired,func,0.157,0,0.002,not run,not routed,64.7,351054,T2-trial-spine.rst
+T3,laredo_ubp,placed,func,0.331,0,-0.390,not run,not routed,33.1,350105,T3-placed-top.rst
+T3,laredo_ubp,placed and repaired,func,0.329,0,0.020,not run,not routed,33.2,351215,T3-placed-top.rst

@@ -1,0 +1,74 @@
+# laredo_ubp sign-off configuration
+include = "signoff/laredo_ubp.limits.toml"
+design = "design.json"
+
+[vars]
+part = "build/flow/results/ihp-sg13g2/ubp_part/base"
+top = "build/flow_top/results/ihp-sg13g2/laredo_ubp/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/laredo_ubp.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/laredo_ubp_func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/laredo_ubp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the hardened partition, placed four times
+[[macro]]
+name = "ubp_part"
+lef = "$part/ubp_part.lef"
+gds = "$part/6_final.gds"
+lib = { slow = "$part/ubp_part_slow.lib", typical = "$part/ubp_part_typ.lib", fast = "$part/ubp_part_fast.lib" }
+
+# Each rail enters at five TopMetal2 taps on the north edge, on the
+# northmost strap of its net (flow/laredo_ubp/pdn.tcl).
+[power]
+sources.VDD = [["TopMetal2", 377.688, 2507.48], ["TopMetal2", 1133.064, 2507.48], ["TopMetal2", 1888.44, 2507.48], ["TopMetal2", 2643.816, 2507.48], ["TopMetal2", 3399.192, 2507.48]]
+sources.VDD_BP = [["TopMetal2", 377.688, 2487.48], ["TopMetal2", 1133.064, 2487.48], ["TopMetal2", 1888.44, 2487.48], ["TopMetal2", 2643.816, 2487.48], ["TopMetal2", 3399.192, 2487.48]]
+sources.VSS = [["TopMetal2", 377.688, 2467.48], ["TopMetal2", 1133.064, 2467.48], ["TopMetal2", 1888.44, 2467.48], ["TopMetal2", 2643.816, 2467.48], ["TopMetal2", 3399.192, 2467.48]]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out[8]", "scan_out[9]", "scan_out[10]"]
+stage = "layout"
+reason = "the top's flops become scan flops at the floorplan, chains 8 to 10 are stitched after global placement, and the clock gates that synthesis adds get scan_en on their test enable then"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "func_off"]
+reason = "each reset is synchronized in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "board supervisor output, synchronized in the power sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_regs.ack", "u_regs.irq"]
+reason = "request and acknowledge of the register handshake, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_addr*", "u_ahb.hold_write", "u_ahb.hold_wdata*", "u_regs.ack_rdata*", "u_regs.ack_error"]
+reason = "held data of the register handshake, stable while the synchronized request or acknowledge that qualifies it is high"

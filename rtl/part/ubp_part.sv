@@ -205,6 +205,8 @@ module ubp_part #(
   logic                   align_valid;
   logic                   product_valid;
   logic [15:0]            value_weight;
+  logic                   step_valid;
+  logic                   value_valid;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     ubp_lane u_lane (
@@ -267,9 +269,7 @@ module ubp_part #(
 
   // carry the tags on to the add
   logic [3:0] align_tags;
-  logic       step_valid;
   logic [3:0] step_tags;
-  logic       value_valid;
   logic [3:0] value_tags;
   logic       product_first;
   logic       product_last;

@@ -22,7 +22,7 @@ build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance  : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-bench ci-top part-clean
+.PHONY: sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-model ci-bench ci-top part-clean
 
 # partition flow, stage by stage
 sram-libs: $(SRAM_LIBS)
@@ -74,13 +74,17 @@ ci-part-place: part-check-place part-check-floorplan part-early
 # placement, and the early sign-off of the top on its synthesized netlist
 TOP_NETLIST = build/flow_top/results/ihp-sg13g2/laredo_ubp/base/1_2_yosys.v
 
-ci: ci-bench ci-part-place ci-top
+ci: ci-model ci-bench ci-part-place ci-top
+
+ci-model:
+	python3 -m pytest -q tests
 
 ci-bench:
 	signoff run signoff/ubp_part.toml --only lock,design,bench --out build/signoff/ubp_part.bench
 	signoff run signoff/laredo_ubp.toml --only lock,design,bench --out build/signoff/laredo_ubp.bench
 
-ci-top: top-synth
+ci-top: part-abstract top-check-floorplan-bad
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/laredo_ubp.toml --early $(TOP_NETLIST) --out build/signoff/laredo_ubp.early
 
 part-clean:

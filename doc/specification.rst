@@ -42,8 +42,12 @@ RM_IHPSG13_1P_512x64_c2_bm_bist behind the wrapper ``ubp_sram512x64``, which
 ties ``A_DLY`` to 1, puts ``A_CLK`` and ``A_BIST_CLK`` on one net and captures
 ``A_DOUT`` in a register at the pins.
 
-The partition's size parameter ``LANES`` is 2: two lanes work on a pair of
-neighbouring voxels along x in lock step.
+The partition's size parameter ``LANES`` is 1. It was set from the first
+synthesis of the partition, which came nearest the estimate of 18,000 cells
+with one lane: 18,312 cells with one lane and 32,642 with two (both with the
+flow's ABC buffers; 17,208 and 26,206 without them). One lane takes the two
+voxels of a pair in consecutive cycles. The partition chapter gives the
+schedule for both sizes.
 
 Data flow
 ---------
@@ -53,7 +57,7 @@ Data flow
 2. ``ubp_ctrl`` and ``ubp_bcast`` send the pass configuration, then for each
    channel its detector position, its weights and its 512 term words to all
    four partitions.
-3. In each partition the lanes walk the brick, one voxel pair a cycle: the
+3. In each partition the lane walks the brick, one voxel a cycle: the
    squared distance to the detector, its square root, the sample index,
    the two samples from the trace banks, the interpolation, the weight, and
    the addition into the voxel sum.
@@ -140,13 +144,14 @@ bit.
 Throughput
 ----------
 
-The peak is one voxel update per lane per cycle: 8 a cycle for the block, so a
-channel takes 1,024 cycles at peak. The requirement is 80% of the peak with
-trace loading included. The testbench measures it at the ports as
+The peak is one voxel update per lane per cycle: with one lane, 4 a cycle
+for the block, so a channel takes 2,048 cycles at peak (1,024 with two
+lanes). The requirement is 80% of the peak with trace loading included. The
+testbench measures it at the ports as
 
 .. math::
 
-   \mathrm{throughput\_pct} = 100 \cdot \mathrm{NCHAN} \cdot 1024 / T
+   \mathrm{throughput\_pct} = 100 \cdot \mathrm{NCHAN} \cdot 2048 / T
 
 where T is the number of ``clk`` cycles from the completion of the AHB write of
 PASS_START to the first ``m_axis_tvalid`` of the pass. T includes the pass

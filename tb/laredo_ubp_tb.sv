@@ -3,6 +3,10 @@
 module laredo_ubp_tb;
 
   // register map
+  // One lane a partition: a channel takes 2,048 cycles at the peak of one
+  // voxel a cycle.
+  localparam int PEAK_CHANNEL_CYCLES = 2048;
+
   localparam logic [15:0] REG_ID         = 16'h0000;
   localparam logic [15:0] REG_CTRL       = 16'h0004;
   localparam logic [15:0] REG_STATUS     = 16'h0008;

@@ -50,7 +50,7 @@
       return;
     end
     cycles = pass_first_valid_cycle[0] - pass_start_cycle[0];
-    percent = 100.0 * real'(case_nchan) * 1024.0 / real'(cycles);
+    percent = 100.0 * real'(case_nchan) * real'(PEAK_CHANNEL_CYCLES) / real'(cycles);
     note($sformatf("workload: %0d channels in %0d cycles from PASS_START to the first result", case_nchan, cycles));
     $display("FIGURE throughput_pct %0.2f", percent);
     $display("FIGURE cycles %0d", cycles);
@@ -782,7 +782,7 @@
       fail("boundary: the first beats of both passes were not seen");
       return;
     end
-    boundary = pass_first_valid_cycle[1] - pass_first_valid_cycle[0] - longint'(case_nchan) * 1024;
+    boundary = pass_first_valid_cycle[1] - pass_first_valid_cycle[0] - longint'(case_nchan) * PEAK_CHANNEL_CYCLES;
     note($sformatf("boundary: PASS_START 1 came %0d cycles after PASS_START 0; first beats %0d cycles apart",
                    pass_start_cycle[1] - pass_start_cycle[0], pass_first_valid_cycle[1] - pass_first_valid_cycle[0]));
     $display("FIGURE boundary_cycles %0d", boundary);

@@ -1,7 +1,7 @@
 // Back-projection partition
 
 module ubp_part #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

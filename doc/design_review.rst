@@ -47,9 +47,12 @@ First review
        pending write-back, so a forwarding mux would never be used.
      - medium
      - The partition chapter derives the voxel-word schedule for one and two
-       lanes. At two lanes no forwarding mux is built; an assertion holds
-       that a read never meets a pending write-back and that every
-       write-back lands at most four cycles after its read.
+       lanes. At one lane the even voxel's term waits a cycle and each pair
+       takes one read, one add and one write-back, so at neither size does
+       a read meet a pending write-back. No forwarding mux is built; an
+       assertion holds that a read never meets a pending write-back and that
+       every write-back lands at most four cycles after its read. The
+       partition is built with one lane.
      - Assertion in ``ubp_vacc``, active in every bench run
    * - R4
      - A partition's registered ``bc_ready`` falls at edge N, but the top

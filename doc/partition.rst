@@ -8,8 +8,11 @@ samples from the trace banks, and adds the weighted, interpolated term into the
 voxel sums. After the last channel of a pass it pushes the sums out on the
 result port. The ports and their protocols are given in the interface chapter,
 section "Partition ports", and the arithmetic in the specification, section
-"Arithmetic". This chapter describes the design at ``LANES`` = 2 unless it says
-otherwise.
+"Arithmetic". The partition is built with ``LANES`` = 1 (the specification,
+"Levels", gives the reason). Both sizes are supported by the RTL, and this
+chapter describes the design at ``LANES`` = 2 where the two differ and says
+what changes at one lane. Note that the measured throughput and the
+testbench's runs are at one lane.
 
 Units
 -----

@@ -923,6 +923,17 @@
     wait_results_polling(200000, "power, pass after the faults");
     check_idle_after_case(0, "power, pass after the faults");
     power_down("power");
+
+    // force the array on in test mode, with the core reachable
+    test_mode = 1'b1;
+    wait_clk(4);
+    if (pwr_en !== 1'b1) fail("power: pwr_en low in test mode");
+    write_reg(REG_NCHAN, 32'd7);
+    check_reg(REG_NCHAN, 32'd7, 32'hFFFF_FFFF, "power, register access in test mode");
+    test_mode = 1'b0;
+    wait_clk(4);
+    if (pwr_en !== 1'b0) fail("power: pwr_en high after test mode with the array off");
+    note("power: test mode forces pwr_en and keeps the register crossing out of reset");
   endtask
 
   // read every register with the array off

@@ -1,6 +1,10 @@
 Run P6: the placed partition
 ============================
 
+Note that the netlist of this run lacks the back end of the lanes: two nets
+of ``ubp_part`` were read as undriven by synthesis, which run P7 describes
+and corrects. Its cell count and slack are not those of the design.
+
 The committed RTL (a revision of ``ubp_vacc`` after run P5) through
 placement on the outline of run P5, then the partition's checks, the early
 sign-off and the abstract. Commands, each from the project's root:

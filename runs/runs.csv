@@ -11,3 +11,5 @@ T2,laredo_ubp,placed,func,0.208,0,-0.571,not run,not routed,64.5,349715,T2-trial
 T2,laredo_ubp,placed and repaired,func,0.157,0,0.002,not run,not routed,64.7,351054,T2-trial-spine.rst
 T3,laredo_ubp,placed,func,0.331,0,-0.390,not run,not routed,33.1,350105,T3-placed-top.rst
 T3,laredo_ubp,placed and repaired,func,0.329,0,0.020,not run,not routed,33.2,351215,T3-placed-top.rst
+P7,ubp_part,placed and repaired,func,0.436,0,-0.665,not run,not routed,51.6,not read,P7-one-lane.rst
+T4,laredo_ubp,placed and repaired,func,0.38,0,-0.47,not run,not routed,not read,not read,T4-top-one-lane.rst

@@ -18,17 +18,18 @@ run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.51 ns, WNS >= 0 | partition +0.336 ns, block +0.331 ns, placed with ideal clocks (target at placement: -0.43 ns) | P6, T3 |
-| Hold, fast corner | >= 0 | not measured after a clock tree; placed partition -0.675 ns before hold repair | P6 |
-| Throughput, sustained workload | >= 80% of peak | 98.28% (32 channels, pole and rim included) | bench `test=workload` |
-| Partition cells | about 18,000 (ceiling 36,000) | 18,773 with 4 macros, 17,628 without ABC buffers | P6 |
-| Top cells | about 14,000 (ceiling 28,000) | 16,273 with 4 macros and 4 partitions, about 15,200 without ABC buffers | T3 |
-| Outline | 1.5:1, partitions 2 x 2 | 3,776.88 x 2,517.48 um (1.500:1), 30 um channels | T3 |
-| Partition utilization | 53% | 52.9% | P6 |
+| Core clock, slow corner, setup | 8.51 ns, WNS >= 0 | partition +0.436 ns, block +0.38 ns, placed with ideal clocks (target at placement: -0.43 ns) | P7, T4 |
+| Hold, fast corner | >= 0 | not measured after a clock tree; placed partition -0.665 ns before hold repair | P7 |
+| Throughput, sustained workload | >= 80% of peak | 99.13% (32 channels, pole and rim included, one lane a partition) | bench `test=workload` |
+| Partition cells | about 18,000 (ceiling 36,000) | 18,312 with 4 macros, 17,208 without ABC buffers, `LANES` = 1 | P7 |
+| Top cells | about 14,000 (ceiling 28,000) | 16,273 with 4 macros and 4 partitions, about 15,200 without ABC buffers | T4 |
+| Outline | 1.5:1, partitions 2 x 2 | 3,776.88 x 2,517.48 um (1.500:1), 30 um channels | T4 |
+| Partition utilization | 53% | 51.6% | P7 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes; mutants 23 of 30 (open) | CI |
 | Clock insertion, skew | <= 5.1 ns, <= 0.8 ns | not run (no clock tree yet) | |
 | Static IR drop | <= 2% (0.5% partition, 1.1% top) | not run | |
 | Array-off and BIST simulations of the final netlist | pass | not run (no final netlist yet) | |
-| `signoff run` at both levels | SIGNOFF PASS | bench and early checks only | CI |
+| `signoff run` at both levels | SIGNOFF PASS | bench, coverage, mutants and early checks only | CI |
 
 ## Using the repository
 

@@ -80,8 +80,8 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-bench:
-	signoff run signoff/ubp_part.toml --only lock,design,bench --out build/signoff/ubp_part.bench
-	signoff run signoff/laredo_ubp.toml --only lock,design,bench --out build/signoff/laredo_ubp.bench
+	signoff run signoff/ubp_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ubp_part.bench
+	signoff run signoff/laredo_ubp.toml --only lock,design,bench,coverage,mutants --out build/signoff/laredo_ubp.bench
 
 ci-top: part-abstract top-check-floorplan-bad
 	$(MAKE) --no-print-directory top-synth

@@ -39,6 +39,7 @@
       "+test=range",
       "+test=backpressure +case=small +seed=2",
       "+test=backpressure +case=boundary +seed=3",
+      "+test=backpressure +case=conflict +seed=4",
       "+test=boundary",
       "+test=power",
       "+test=bist"

@@ -177,6 +177,28 @@ def small_case():
     )
 
 
+def conflict_case():
+    # Detectors 12 to 17 mm from the bricks with 12 samples a voxel pitch make
+    # the index jump by up to 12 samples a step, so both trace banks are read
+    # in most cycles and the broadcast writes wait, queue and are forced.
+    sound = 0xC000
+    positions = np.array([(120.0, 0.0, 0.0), (-60.0, 110.0, 30.0), (10.0, -20.0, 150.0), (-140.0, -40.0, -20.0)])
+    weights = wl.random_integers(61, 16, 0x8000, 0xFFFF).reshape(4, 4)
+    traces = wl.random_integers(62, 4 * ubp.SAMPLES, -3000, 3000).reshape(4, ubp.SAMPLES)
+    return Case(
+        name="conflict",
+        registers=ubp.Registers(4, sound, 0, list(wl.ORIGINS)),
+        position_words=positions_to_words(wl.quantize_positions(positions)),
+        weight_sets=[weights_to_words(weights)] * 2,
+        beats=stream_of(traces),
+        passes=1,
+        description="Four detectors 12 to 17 mm from the bricks of the reference workload, with "
+                    "SOUND at 12 samples per voxel pitch, so that the sample index moves by up "
+                    "to 12 samples a step: both trace banks are read in most cycles, and the "
+                    "broadcast writes wait in their queues and are forced.",
+    )
+
+
 # Checks and output
 
 def check_walk(case):
@@ -309,7 +331,7 @@ def main():
     start = time.time()
     rows = []
     range_lines = at_limit = past_limit = None
-    for build in (workload_case, boundary_case, channels_case, range_case, small_case):
+    for build in (workload_case, boundary_case, channels_case, range_case, small_case, conflict_case):
         case = build()
         print(f"generating {case.name}")
         check_walk(case)

@@ -173,6 +173,12 @@ requirement that the run covers.
        as BCAST_CHAN allows
      - Both passes' sums
      - R4 and R2
+   * - ``test=backpressure +case=conflict +seed=4``
+     - Case ``conflict`` (SOUND of 12 samples a voxel pitch, detectors 12 to
+       17 mm away) under the same stalls, so that both trace banks are read
+       in most cycles and broadcast writes queue and are forced
+     - All sums
+     - R1 and R4
    * - ``test=boundary``
      - Case ``boundary``. Pass 1's weights are written during pass 0 as soon
        as BCAST_CHAN passes each entry, and the second PASS_START as soon as
@@ -254,7 +260,7 @@ name, so the locked goal reads ``bench_throughput_pct``.
      - Definition
    * - ``throughput_pct``
      - ``test=workload``
-     - 100 x NCHAN x 1,024 / T, with T the ``clk`` cycles from the
+     - 100 x NCHAN x 2,048 / T, with T the ``clk`` cycles from the
        completion of the PASS_START write to the first ``m_axis_tvalid``
        (specification, "Throughput"). The goal is at least 80.
    * - ``cycles``
@@ -269,7 +275,7 @@ name, so the locked goal reads ``bench_throughput_pct``.
    * - ``boundary_cycles``
      - ``test=boundary``
      - ``clk`` cycles between the first result of pass 0 and the first
-       result of pass 1, less NCHAN x 1,024: what the drain, the weight
+       result of pass 1, less NCHAN x 2,048 (the peak at one lane): what the drain, the weight
        reload and the restart add to a pass
 
 Results
@@ -277,11 +283,13 @@ Results
 
 The verdicts and figures below come from
 ``signoff run signoff/laredo_ubp.toml --only lock,design,bench`` (signoff
-1.6d, Verilator 5.046) on the RTL of this checkout. The lock and design
-checks pass. Nine of the ten runs pass, and the ten runs took 5.5 s of
-simulation in all. ``signoff run signoff/ubp_part.toml --only design,bench``
-gives the same runs and figures, with the partition found as ``u_part0`` to
-``u_part3``.
+1.6d, Verilator 5.046) on the RTL of this checkout, with ``LANES`` = 1. The
+lock and design checks pass, and all eleven runs pass. ``signoff run
+signoff/ubp_part.toml --only design,bench`` gives the same runs and
+figures, with the partition found as ``u_part0`` to ``u_part3``. Coverage
+passes at the block level. The mutant check does not: 24 of 30 mutants of
+the block's draw and 22 of 30 of the partition's are caught (bar 26), and
+the survivors stand in signoff/pending with their causes.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +299,13 @@ gives the same runs and figures, with the partition found as ``u_part0`` to
      - Figures
    * - ``test=workload``
      - BENCH PASS
-     - ``throughput_pct`` 98.28, ``cycles`` 33,343, ``peak_from_ns``
-       31,882.7, ``peak_to_ns`` 288,552.8
+     - ``throughput_pct`` 99.13, ``cycles`` 66,111, ``peak_from_ns``
+       31,883, ``peak_to_ns`` 529,010
    * - ``test=regs``
      - BENCH PASS
      -
    * - ``test=resets +seed=1``
-     - BENCH FAIL
+     - BENCH PASS
      -
    * - ``test=channels``
      - BENCH PASS
@@ -305,7 +313,7 @@ gives the same runs and figures, with the partition found as ``u_part0`` to
    * - ``test=range``
      - BENCH PASS
      -
-   * - ``test=backpressure`` (both)
+   * - ``test=backpressure`` (all three)
      - BENCH PASS
      -
    * - ``test=boundary``
@@ -371,14 +379,15 @@ every run:
   every sum exact, which shows only as a lower ``throughput_pct``.
 * Extra SRAM reads, and the array reset left released through a power-down
   of an idle array, since the bench cannot remove the partition's supply.
-* The ``test_mode`` paths of the reset synchronizers.
 
 Beyond these, the bench leaves the following out:
 
 * Verilator simulates two states, so the unknown-output checker can fail
   only in a four-state simulator. The array-off simulation of the final
   netlist with the partition outputs forced unknown is a separate script.
-* Scan shift and ``test_mode`` are held at 0 throughout.
+* Scan shift is held off throughout. ``test_mode`` is raised once, at the end
+  of ``test=power``, to check that it forces ``pwr_en`` high and keeps the
+  register crossing out of reset.
 * BIST with a faulty macro, so BIST_FAIL and a failing BIST_PASS are never
   seen. That needs a fault model in the netlist simulation.
 * AHB memory accesses that meet the broadcast's read of the same entry are

@@ -21,6 +21,15 @@ where every port of the partition lies. You build the partition through
 placement with ``make part-place``. The figures in this section come from
 run P6 unless another run is named.
 
+Note that the netlist of runs P6 and T3 lacked the back end of the lanes
+(two nets of ``ubp_part`` were undriven after synthesis, see run P7). Runs P7
+and T4 repeat both levels on the corrected netlist with ``LANES`` = 1 and the
+same outlines: 18,312 synthesized partition cells, 3,217 scan flops, 51.6%
+utilization, and a placed slack of +0.436 ns in the partition and +0.38 ns
+in the top. The derivations below keep the figures of P6 and T3, which lie
+within 2% of utilization of the corrected ones, until the outline is derived
+again.
+
 Size
 ~~~~
 

@@ -13,3 +13,4 @@ T3,laredo_ubp,placed,func,0.331,0,-0.390,not run,not routed,33.1,350105,T3-place
 T3,laredo_ubp,placed and repaired,func,0.329,0,0.020,not run,not routed,33.2,351215,T3-placed-top.rst
 P7,ubp_part,placed and repaired,func,0.436,0,-0.665,not run,not routed,51.6,not read,P7-one-lane.rst
 T4,laredo_ubp,placed and repaired,func,0.38,0,-0.47,not run,not routed,not read,not read,T4-top-one-lane.rst
+P8,ubp_part,stock clock tree (probe),flow,0.20,0,0.001,not run,not routed,not read,not read,P8-stock-tree-probe.rst

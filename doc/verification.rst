@@ -319,21 +319,17 @@ Results
 -------
 
 The verdicts and figures below come from these commands, run on the RTL of
-this checkout with ``LANES`` = 1 (signoff 1.6d, Verilator 5.046, two
+this checkout with ``LANES`` = 1 (signoff 1.6d, Verilator 5.046, three
 threads):
 
 .. code-block:: sh
 
-   signoff run signoff/laredo_ubp.toml --only design,bench,coverage -j 2
-   signoff run signoff/ubp_part.toml --only design,bench,coverage -j 2
-   signoff run signoff/laredo_ubp.toml --only mutants -j 2
-   signoff run signoff/ubp_part.toml --only mutants -j 2
-   signoff run signoff/laredo_ubp.toml --only gatesim -j 2
-   signoff run signoff/ubp_part.toml --only gatesim -j 2
+   signoff run signoff/laredo_ubp.toml --only bench,coverage,mutants,gatesim -j 3
+   signoff run signoff/ubp_part.toml --only bench,coverage,mutants,gatesim -j 3
 
 All twelve runs pass at both levels, and the partition level gives the same
 figures, with the partition found as ``u_part0`` to ``u_part3``. The twelve
-runs take 5.0 s of simulation together.
+runs take 5.7 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -407,37 +403,42 @@ Mutants
 
    * - Level
      - Draw
-     - Before
-     - Now
+     - Caught
      - Bar
    * - ``laredo_ubp``
      - all
-     - 24 of 30 (80%)
      - 24 of 30 (80%)
      - 26 of 30
    * - ``laredo_ubp``
      - control
      - 17 of 20
-     - 17 of 20
      - 14 of 20
    * - ``ubp_part``
      - all
-     - 23 of 30 (77%)
      - 25 of 30 (83%)
      - 26 of 30
    * - ``ubp_part``
      - control
      - 19 of 20
-     - 19 of 20
      - 14 of 20
 
-The case ``banks`` catches two partition mutants that survived before. With
-the walker's plane counter stepping while a forced write stalls the step at
-the last voxel of a plane, the walk ends a plane early and the sums of the
-first channel differ from voxel 0 on. With the write queue of bank 0 never
-forcing its writes, the pass takes 19,755 cycles and the run fails on its
-bound. Neither level reaches its bar for the whole draw. The survivors and
-the reason for each are below, and they stand in signoff/pending.
+Neither level reaches its bar for the whole draw. The partition level rose
+from 23 to 25 with the case ``banks``. With the walker's plane counter
+stepping while a forced write stalls the step at the last voxel of a plane,
+the walk ends a plane early and the sums of the first channel differ from
+voxel 0 on. With the write queue of bank 0 never forcing its writes, the pass
+takes 19,755 cycles and the run fails on its bound.
+
+Every survivor was then traced to the ports again, and no run within the
+interface chapter's rules can fail on any survivor of the whole draw. As a
+probe outside sign-off, the bench was built on the mutated design that the
+check writes, with a trace of every block output at every sample of its
+clock. Each survivor went through the twelve runs and one more sequence:
+power cycles after a pass, after a one-channel pass and after BIST, ``rst_n``
+in the drain of partitions 1 to 3, and supply faults in a drain and in a
+walk. For every survivor but one (the write age of ``u_part2`` below), every
+output had the value of the unmutated design at every sample, so no check at
+the ports, whatever it tested, could have failed.
 
 .. list-table::
    :header-rows: 1
@@ -451,15 +452,19 @@ the reason for each are below, and they stand in signoff/pending.
      - A compare fails only when a macro returns other data than March C-
        wrote. The kit's SRAM model never does, and the interface gives no
        way to change a macro while BIST runs: POS and WGT accesses end with
-       ERROR, and every other write path is held off. The netlist BIST
-       simulation plants a faulty macro for this (section "Netlist
-       simulations").
+       ERROR, and every other write path is held off. A supply fault ends
+       BIST with BIST_FAIL forced to all ones, which masks the compare. The
+       netlist BIST simulation plants a faulty macro for this (section
+       "Netlist simulations").
    * - ``laredo_ubp``
      - Lost reset of ``u_ingest.pipe_valid_q`` and of the output stage of
        the ``pwr_good`` synchronizer
-     - Both are flushed within three ``clk`` edges of the reset, far inside
-       its minimum length of 16 cycles. A stage-buffer write in those edges
-       is overwritten by the next channel, which writes all 512 words.
+     - Both are fed by registers that the reset clears, so the first three
+       ``clk`` edges of a reset clear them too, far inside its minimum length
+       of 16 cycles, while every register that reads them is still held in
+       reset. The stage-buffer words written in those edges are rewritten by
+       the next channel, which writes all 512 words, before the broadcast
+       reads that buffer.
    * - ``laredo_ubp``
      - CONFIG case match of ``u_bcast.config_q`` stuck at 1
      - ``config_q`` then counts on in later states, but it is read only in
@@ -467,16 +472,21 @@ the reason for each are below, and they stand in signoff/pending.
        mutant is equivalent. The tool's proof did not decide it.
    * - ``laredo_ubp``
      - Array reset left released in the CLAMP step of a power-down
-     - PWR_OFF is accepted only with the engine idle. The registers that
-       then differ from their reset values (the read skip of the trace
-       banks, the half of the last POS word) are rewritten or invalidated by
-       the next pass before they can change a read. Only removing VDD_BP, which a
-       simulation does not do, would show the mutant.
+     - PWR_OFF is accepted only with the engine idle, so the partitions keep
+       the idle state that follows a pass or BIST. The next pass sets up
+       everything that it reads: the CFG word restarts the channel count,
+       the first POS word sets the trace half, the trace writes invalidate
+       the read skip of every bank, and the first channel overwrites the
+       sums. Only removing VDD_BP, which a simulation does not do, would
+       show the mutant.
    * - ``laredo_ubp``
      - Second quiet cycle of ``u_part3.u_trace0`` around ``A_BIST_EN``
-     - No access falls in that cycle, and the kit's model ignores accesses
-       there anyway. The assertion in ``ubp_sram512x64`` sees it, but
-       mutants are simulated without assertions.
+     - Neither port issues an access in that cycle. The BIST controller
+       issues its first operation four cycles after it raises ``bist_en``
+       and its last 24 cycles before it drops it, and the trace banks are
+       idle whenever BIST starts or ends. The assertion in
+       ``ubp_sram512x64`` sees the change, but mutants are simulated without
+       assertions.
    * - ``ubp_part``
      - Lost reset of ``u_align_tags``, ``u_bist_collar.fail_q`` and
        ``u_drain.active_q``
@@ -493,6 +503,36 @@ the reason for each are below, and they stand in signoff/pending.
        banks and the pointer still toggles once between two pushes of its
        own bank. The mutant is equivalent under the broadcast order of the
        interface chapter.
+   * - ``laredo_ubp``, control
+     - Read enable of the BIST port stuck at 1 in ``u_part3``'s collar
+     - Every BIST write then also reads through into the capture register.
+       The compares take only the data of the reads, so BIST_FAIL does not
+       change.
+   * - ``laredo_ubp``, control
+     - Read enable of voxel bank 1 of ``u_part1`` held high
+     - Each write-back of bank 1 also loads the written word into the
+       capture register, and the next read of that bank reloads it before
+       the add uses it. The drain never meets a write-back.
+   * - ``laredo_ubp``, control
+     - Bit 1 of the write age of one trace bank of ``u_part2`` inverted
+     - That bank forces its writes after 10 waiting cycles instead of 8.
+       Every sum stays exact, and the run ``test=banks`` takes 18,939 cycles
+       instead of 18,750, inside its bound of 19,250. This is the only
+       survivor that changes an output, and only in its timing (section
+       "What is not covered").
+   * - ``ubp_part``, control
+     - Voxel bank select of the drain stuck at 1
+     - Each drain read then reads both voxel banks. ``vo_tdata`` takes the
+       bank of the pair, and no walk meets the drain, because the partition
+       takes the next pass's CFG word only after its brick is drained.
+
+The BIST compare is the one survivor of the whole draw that a run could
+catch, and only with a macro that fails. A fault-capable model of
+RM_IHPSG13_1P_512x64_c2_bm_bist, given to sign-off as the macro's model, with
+one stuck cell that a run plants for a third March C-, would catch it at
+both levels (25 of 30 at the block, 26 of 30 at the partition). It is not
+done here, because it replaces the kit's model in every sign-off simulation
+and lets the bench change a macro behind the ports.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -511,17 +551,15 @@ random starts and from all ones.
      - All twelve runs pass from every start
    * - ``laredo_ubp``
      - Final
-     - Fails: the block has no routed database yet
+     - Fails: the flow was rebuilding the block when the check ran, and its
+       routed database was missing. The synthesized netlist of that rebuild
+       passed as above.
    * - ``ubp_part``
      - Synthesized
      - All twelve runs pass from every start
    * - ``ubp_part``
-     - Final
-     - Fails in the last run: the routed database was being rebuilt by the
-       flow and was missing. An earlier run of the same bench, with the
-       first version of the case ``banks`` (channels 0 to 6 all reading
-       bank 0), passed all twelve runs from every start on the routed
-       database that the flow held then, which is not recorded in runs/.
+     - Final (run P12)
+     - All twelve runs pass from every start
 
 No bench change was needed for the netlists: the port checkers already
 judge nothing before the second edge of each clock in reset.
@@ -573,7 +611,8 @@ every run:
 * A change to the trace-bank arbitration that costs a few stall cycles but
   leaves every sum exact. It shows as a lower ``throughput_pct`` or a higher
   ``banks_cycles``, and fails a run only when the case ``banks`` passes its
-  bound.
+  bound. A write wait of 10 cycles instead of 8 in one bank of ``u_part2``
+  adds 189 cycles (18,939 against the bound of 19,250).
 * Extra SRAM reads, and the array reset left released through a power-down
   of an idle array, since the bench cannot remove the partition's supply.
 * A BIST compare that never fails, since the kit's SRAM model always returns

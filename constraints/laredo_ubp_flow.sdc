@@ -9,3 +9,9 @@ source constraints/laredo_ubp_common.sdc
 # analysis in every sign-off mode, which times them at the shift period, so
 # the flow times no path from them.
 set_false_path -from [get_ports {test_mode scan_en}]
+
+# Sign-off extracts about 10% more capacitance than the flow estimates, and
+# a weak cell on a long spine net turns that into nearly 1 ns on a path
+# (run T6). A tighter transition limit than the kit's 2.5 ns makes the
+# repair buffer or size up such nets.
+set_max_transition 1.2 [current_design]

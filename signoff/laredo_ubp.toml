@@ -42,9 +42,9 @@ lib = { slow = "$part/ubp_part_slow.lib", typical = "$part/ubp_part_typ.lib", fa
 # Each rail enters at five TopMetal2 taps on the north edge, on the
 # northmost strap of its net (flow/laredo_ubp/pdn.tcl).
 [power]
-sources.VDD = [["TopMetal2", 377.688, 2507.48], ["TopMetal2", 1133.064, 2507.48], ["TopMetal2", 1888.44, 2507.48], ["TopMetal2", 2643.816, 2507.48], ["TopMetal2", 3399.192, 2507.48]]
-sources.VDD_BP = [["TopMetal2", 377.688, 2487.48], ["TopMetal2", 1133.064, 2487.48], ["TopMetal2", 1888.44, 2487.48], ["TopMetal2", 2643.816, 2487.48], ["TopMetal2", 3399.192, 2487.48]]
-sources.VSS = [["TopMetal2", 377.688, 2467.48], ["TopMetal2", 1133.064, 2467.48], ["TopMetal2", 1888.44, 2467.48], ["TopMetal2", 2643.816, 2467.48], ["TopMetal2", 3399.192, 2467.48]]
+sources.VDD = [["TopMetal2", 378.0, 2507.48], ["TopMetal2", 1133.0, 2507.48], ["TopMetal2", 1888.0, 2507.48], ["TopMetal2", 2644.0, 2507.48], ["TopMetal2", 3399.0, 2507.48]]
+sources.VDD_BP = [["TopMetal2", 378.0, 2487.48], ["TopMetal2", 1133.0, 2487.48], ["TopMetal2", 1888.0, 2487.48], ["TopMetal2", 2644.0, 2487.48], ["TopMetal2", 3399.0, 2487.48]]
+sources.VSS = [["TopMetal2", 378.0, 2467.48], ["TopMetal2", 1133.0, 2467.48], ["TopMetal2", 1888.0, 2467.48], ["TopMetal2", 2644.0, 2467.48], ["TopMetal2", 3399.0, 2467.48]]
 
 # A transfer is taken when htrans[1] is set (NONSEQ or SEQ), and IDLE and
 # BUSY get the same zero-wait OKAY, so htrans[0] is never read.

@@ -225,6 +225,34 @@ foreach inst [$balance_block getInsts] {
   }
 }
 
+# The hclk tree is the tree builder's own. Delay each of its leaves that
+# comes early against the mean of all hclk flops, and each clock gate by
+# its flops, since the port registers of the bus must lie within the
+# specification's port skew.
+set hclk_net [[$balance_block findBTerm hclk] getNet]
+set hclk_gates {}
+set hclk_flops {}
+foreach iterm [clock_sinks $hclk_net] {
+  if {[is_gate $iterm]} {
+    lappend hclk_gates $iterm
+  } else {
+    lappend hclk_flops $iterm
+  }
+}
+set hclk_target [mean [lmap iterm $hclk_flops {arrival $iterm}]]
+foreach gate $hclk_gates {
+  set gated [clock_sinks [[[$gate getInst] findITerm GCLK] getNet]]
+  delay_pins [[$gate getInst] getName] [list $gate] $gated [expr {$hclk_target - $::balance_tolerance}]
+}
+set hclk_leaves [dict create]
+foreach iterm $hclk_flops {
+  set driver [driver_of [$iterm getNet]]
+  dict lappend hclk_leaves [expr {$driver eq "" ? "hclk" : [$driver getName]}] $iterm
+}
+dict for {buffer flops} $hclk_leaves {
+  delay_pins "hclk leaf $buffer" $flops $flops [expr {$hclk_target - $::balance_tolerance}]
+}
+
 detailed_placement
 estimate_parasitics -placement
 puts "clock balance: $::balance_count delay cells inserted"

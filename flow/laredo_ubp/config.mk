@@ -51,6 +51,9 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# parasitic estimates, raised towards the sign-off extraction
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
@@ -64,9 +67,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 # Repair with margins for the routed parasitics, which the estimate after
 # the tree does not foresee (run T5 routed with setup -0.76 ns and hold
-# -0.08 ns).
-export SETUP_SLACK_MARGIN = 0.2
+# -0.08 ns, run T6 with -0.18 ns in the flow and -0.89 ns at sign-off).
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.12
+# Sign-off saw the SRAM read data nets 40% above the flow's estimate and an
+# output port 12% above (run T6).
+export CAP_MARGIN = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 

@@ -39,7 +39,9 @@ foreach inst $partitions {
 # that the partitions' own straps leave in both columns
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 10 -spacing 10 -pitch 100 -offset $spine_offset -nets {VDD VSS}
+# pdngen places a strap's centre line at the offset, and the offset found
+# above is the strap's west edge.
+add_pdn_stripe -grid top -layer TopMetal1 -width 10 -spacing 10 -pitch 100 -offset [expr {$spine_offset + 5.0}] -nets {VDD VSS}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 
 # Metal5 across the macros' Metal4 supply pins
@@ -153,10 +155,12 @@ foreach name {VDD VDD_BP VSS} {
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   for {set tap 0} {$tap < 5} {incr tap} {
-    set x [expr {round(($tap + 0.5) * [$die xMax] / 5.0)}]
+    # Put the tap's centre on a whole micron, which keeps its edges on the
+    # drawing grid.
+    set x [expr {round(($tap + 0.5) * [$die xMax] / 5.0 / $dbu) * $dbu}]
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $tm2 [expr {$x - $tap_width / 2}] [$north_strap yMin] [expr {$x + $tap_width / 2}] [$north_strap yMax]
     $bpin setPlacementStatus FIRM
   }
-  puts [format "pdn: %s taps on TopMetal2 at y %.2f um" $name [expr {([$north_strap yMin] + [$north_strap yMax]) / 2.0 / $dbu}]]
+  puts [format "pdn: %s taps on TopMetal2 at y %.3f um" $name [expr {([$north_strap yMin] + [$north_strap yMax]) / 2.0 / $dbu}]]
 }

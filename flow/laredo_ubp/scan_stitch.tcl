@@ -117,6 +117,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates enabled by scan_en"
 
+# The flow buffered the ports before the chains were stitched to them, so
+# each scan port gets its buffer here.
+source $::env(TOP_FLOW_DIR)/port_buffer.tcl
+
 # stitch each chain from its scan_in port to its scan_out port
 dict for {chain flops} $chains {
   # End no chain on a synchronizer's first stage, whose output may feed
@@ -145,5 +149,7 @@ dict for {chain flops} $chains {
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  puts "scan: chain $chain holds [llength $flops] flops"
+  buffer_port [$block findBTerm "scan_in\[$chain\]"]
+  buffer_port $output
+  puts "scan: chain $chain holds [llength $flops] flops, ports buffered"
 }

@@ -4,16 +4,45 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Run the steps of Yosys's synth with -keepdc on every opt, which keeps
+# flops without an initial value apart. Flat synthesis otherwise merges
+# equal registers across units, such as the BIST enable stages of every
+# SRAM wrapper, and the registers of the RTL lose their partners.
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # elaborate and flatten
-set adder_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
-synth -flatten -run :fine {*}$adder_map
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
 
 # map to generic gates
-synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete {t:$print}
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Gate every enable that holds eight or more flops. The test enable is tied
 # low here and moved to scan_en when the chains are stitched.
@@ -22,7 +51,7 @@ clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
 # map latches and flops
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # map logic

@@ -17,7 +17,7 @@ FLAT_MODES ?= func=constraints/laredo_ubp.sdc func_off=constraints/laredo_ubp_fu
 # estimates from placement, and is never final.
 ifeq ($(FLAT_STAGE),draft)
 FLAT_PART_ODB ?= $(PART_RESULTS)/4_cts.odb
-FLAT_TOP_ODB ?= $(TOP_RESULTS)/4_cts.odb
+FLAT_TOP_ODB ?= $(TOP_BASE)/4_cts.odb
 FLAT_PART_SPEF_SLOW ?= $(FLAT_WORK)/part.spef
 FLAT_PART_SPEF_FAST ?= $(FLAT_WORK)/part.spef
 FLAT_TOP_SPEF_SLOW ?= $(FLAT_WORK)/top.spef

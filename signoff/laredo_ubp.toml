@@ -2,15 +2,18 @@
 include = "signoff/laredo_ubp.limits.toml"
 design = "design.json"
 
-# A check on an earlier stage sets stage, and a trial on other partition
-# views sets part (-D stage=4_cts, -D part=...).
+# The block's layout is the ECO variant of the flow (eco); synthesis and
+# the stages up to routing are in the base variant. A check on an earlier
+# stage sets top and stage, and a trial on other partition views sets part
+# (-D top=.../base -D stage=4_cts, -D part=...).
 [vars]
 part = "build/flow/results/ihp-sg13g2/ubp_part/base"
-top = "build/flow_top/results/ihp-sg13g2/laredo_ubp/base"
+base = "build/flow_top/results/ihp-sg13g2/laredo_ubp/base"
+top = "build/flow_top/results/ihp-sg13g2/laredo_ubp/eco"
 stage = "6_final"
 
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$top/$stage.odb"
 gds = "$top/6_final.gds"
 

@@ -1,7 +1,7 @@
 # Netlist simulation targets
 
 SIM_PART_NETLIST ?= build/flow/results/ihp-sg13g2/ubp_part/base/6_final.v
-SIM_TOP_NETLIST ?= build/flow_top/results/ihp-sg13g2/laredo_ubp/base/6_final.v
+SIM_TOP_NETLIST ?= build/flow_top/results/ihp-sg13g2/laredo_ubp/eco/6_final.v
 SIM_WORK ?= build/sim
 SIM_TIMEOUT ?= 900
 NETSIM = python3 sim/netsim.py --top $(SIM_TOP_NETLIST) --part $(SIM_PART_NETLIST) --timeout $(SIM_TIMEOUT)

@@ -5,10 +5,11 @@ TOP_WORK = $(CURDIR)/build/flow_top
 TOP_THREADS ?= 4
 PART_VIEWS ?= $(PART_RESULTS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS)
-TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/base
+TOP_BASE = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/base
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/eco
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
+.PHONY: top-eco-spef top-eco top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
 
 # partition LEF for the top, without its Metal5 obstructions
 TOP_PART_LEF = $(TOP_WORK)/part_lef/ubp_part.lef
@@ -42,9 +43,26 @@ top-route: sram-libs top-part-lef
 top-finish: sram-libs top-part-lef
 	$(TOP_FLOW) finish
 
+# Repair the routed top on its sign-off extraction, route it again and
+# finish it as flow variant eco, whose results are the block's.
+TOP_ECO_SPEF = build/signoff/laredo_ubp.eco_spef
+TOP_ECO_THREADS ?= $(TOP_THREADS)
+top-eco-spef: top-finish
+	signoff run signoff/laredo_ubp.toml -D top=$(TOP_BASE) -D part=$(PART_VIEWS) --only parasitics --out $(TOP_ECO_SPEF)
+	ls $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SPEF)/parasitics/fast_1p32V_m40C.spef
+
+top-eco: top-eco-spef
+	mkdir -p $(TOP_RESULTS)
+	set -o pipefail; TOP_RESULTS=$(TOP_BASE) ECO_RESULTS=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF)/parasitics \
+	  PART_VIEWS=$(PART_VIEWS) ECO_THREADS=$(TOP_ECO_THREADS) TOP_FLOW_DIR=$(CURDIR)/flow/laredo_ubp \
+	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  TOP_SDC_FILE=$(CURDIR)/constraints/laredo_ubp_flow.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  openroad -no_init -threads $(TOP_ECO_THREADS) -exit flow/laredo_ubp/eco.tcl 2>&1 | tee $(TOP_RESULTS)/eco.log
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # hand-off views: LEF and one Liberty view a corner, each corner in its own
 # session, beside the flow's final netlist, SPEF, SDC and GDS
-top-views: top-finish
+top-views: top-eco
 	for corner in slow fast typ; do \
 	  TOP_RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_VIEWS) VIEW_CORNER=$$corner VIEW_SESSION=1 $(TOP_OPENROAD) flow/laredo_ubp/views.tcl || exit 1; \
 	done
@@ -56,7 +74,7 @@ top-clean-cts:
 
 # hold the placed top to the floorplan and scan targets
 top-check-floorplan: top-place
-	python3 scripts/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb --config $(TOP_CONFIG)
+	python3 scripts/check_floorplan.py top --odb $(TOP_BASE)/3_place.odb --config $(TOP_CONFIG)
 
 # the same targets on the routed top, wires included
 top-check-route: top-finish
@@ -85,11 +103,11 @@ top-check-floorplan-bad:
 
 # constraints and taps of the placed top
 top-early: top-place
-	signoff run signoff/laredo_ubp.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/laredo_ubp.early
+	signoff run signoff/laredo_ubp.toml --early $(TOP_BASE)/3_place.odb --out build/signoff/laredo_ubp.early
 
 # small picture of the placed top for runs/
 top-image: top-place
-	TOP_RESULTS=$(TOP_RESULTS) IMAGE=runs/top_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/laredo_ubp/image.tcl
+	TOP_RESULTS=$(TOP_BASE) IMAGE=runs/top_place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/laredo_ubp/image.tcl
 
 # small picture of the routed top for runs/
 top-route-image: top-finish

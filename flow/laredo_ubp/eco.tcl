@@ -1,0 +1,200 @@
+# Timing and electrical ECO on the routed block
+
+# Repairs the routed database against the sign-off extraction of the same
+# layout (ECO_SPEF_DIR, one SPEF a corner), reroutes the nets that changed
+# and writes the result as the fill stage of another flow variant, from which
+# the flow's final report and GDS steps run.
+set results $::env(TOP_RESULTS)
+set eco_results $::env(ECO_RESULTS)
+set spef_dir $::env(ECO_SPEF_DIR)
+set part $::env(PART_VIEWS)
+set threads $::env(ECO_THREADS)
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+set_thread_count $threads
+
+# read both corners, the database and the sign-off parasitics
+define_corners slow fast
+foreach lib [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib $part/ubp_part_slow.lib] {
+  read_liberty -corner slow $lib
+}
+foreach lib [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib $part/ubp_part_fast.lib] {
+  read_liberty -corner fast $lib
+}
+read_db $results/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_state "before repair"
+
+# note each cell's master and place, to find what the repair changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# take the fill out
+remove_fillers
+
+# Give every signal port a buffer of its own, so that no port meets logic.
+source $::env(TOP_FLOW_DIR)/port_buffer.tcl
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+  set logic 0
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL" || [$iterm isOutputSignal] == $input} continue
+    if {![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_dlygate*} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  buffer_port $bterm
+  puts "eco: buffer at port [$bterm getName]"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers inserted"
+
+# Delay each hclk leaf whose flops come more than 0.25 ns before the mean
+# of all hclk flops. The tree builder hangs the ungated flops about 0.5 ns
+# ahead of the flops behind the clock gates, and the bus's port registers
+# are held to the specification's port skew (run T7).
+set hclk_flops {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name $clocks] ne "hclk"} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
+  lappend hclk_flops $pin
+}
+set hclk_mean [expr {[tcl::mathop::+ {*}[lmap pin $hclk_flops {get_property $pin arrival_max_rise}]] / double([llength $hclk_flops])}]
+set hclk_leaves [dict create]
+foreach pin $hclk_flops {
+  dict lappend hclk_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $hclk_leaves {
+  set leaf_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / double([llength $pins])}]
+  set gap [expr {$hclk_mean - 0.1 - $leaf_mean}]
+  if {$gap < 0.15} continue
+  set cell [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1"}]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hclk_delay -net_name eco_hclk_delay_net
+  puts [format "eco: hclk leaf %s, %d flops %.3f ns before the mean of %.3f ns, %s inserted" $net [llength $pins] [expr {$hclk_mean - $leaf_mean}] $hclk_mean $cell]
+}
+
+# Split every clock buffer that drives more than the kit's fanout of 8
+# into groups of 8, each behind a new buffer, so that every branch gains
+# the same delay. The tree builder left 16 loads on the root of a gated
+# tree (run T8).
+foreach net [get_nets -hierarchical *] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [llength [get_property $driver clocks]] == 0} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set members [lrange $loads $first [expr {$first + 7}]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $members 0]]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $members -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_split -net_name eco_clock_split_net
+    incr group
+  }
+  puts "eco: clock net [get_full_name $net] with [llength $loads] loads split into $group groups"
+}
+
+# Repair slew, load and setup on the sign-off parasitics, then hold. The
+# margins are small, since the parasitics are the sign-off ones.
+repair_design -slew_margin 20 -cap_margin 15 -verbose
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+
+# The nets that the repair made have no sign-off parasitics, and a wire
+# buffer of run T8 drove 0.18 pF to an SRAM input with a 1.5 ns edge. Repair
+# slew and load once more on the flow's raised estimate, which reaches the
+# new nets too.
+source $::env(TOP_FLOW_DIR)/wire_rc.tcl
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 15 -verbose
+
+# Legalize the new and resized cells only.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Route the signal nets again from a new global route. A router that
+# starts from the old wires found no room for the changed nets (GRT-0232,
+# with every unchanged net counted as routed), so every signal wire goes.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed_cells
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $changed_cells cells changed, $rerouted nets to route again"
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+pin_access
+global_route -congestion_iterations 30 -verbose
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+# route, then repair the antennas that remain
+set route_args [list -verbose 1]
+detailed_route {*}$route_args -output_drc $eco_results/eco_route_drc.rpt
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas
+  detailed_route {*}$route_args -output_drc $eco_results/eco_route_drc.rpt
+}
+
+# fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the repaired layout on the old extraction of the unchanged nets; the
+# final report extracts it again.
+report_state "after repair, before extraction"
+write_db $eco_results/6_1_fill.odb
+file copy -force $results/6_final.sdc $eco_results/6_1_fill.sdc
+puts "eco: wrote $eco_results/6_1_fill.odb"

@@ -23,3 +23,5 @@ T5,laredo_ubp,global route failed (trial partition abstract; first attempt),flow
 T5,laredo_ubp,routed (trial partition abstract),func,-0.76,-4.32,-0.08,0,0 (router),32.9,413955,T5-trial-route.rst
 T6,laredo_ubp,routed (routed partition views),func,-0.18,-0.22,0.06,0,0 (router),not read,414242,T6-routed-views.rst
 T6,laredo_ubp,routed (sign-off timing; DRC not finished),func,-0.889,-4.039,0.069,0,105 (back-end deck; other decks not finished),not read,414242,T6-routed-views.rst
+T7,laredo_ubp,routed and first ECO (sign-off timing only),func,-0.048,-0.048,0.044,0,not run,not read,not read,T7-repair-margins.rst
+T8,laredo_ubp,routed and ECO (whole sign-off run),func,0.362,0.000,0.029,0,0 (sign-off decks with extra rules),not read,450230,T8-raised-estimates.rst

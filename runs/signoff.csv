@@ -1,4 +1,23 @@
 name,figure,value
+laredo_ubp,bench_banks_cycles,18750
+laredo_ubp,bench_boundary_cycles,8766
+laredo_ubp,bench_cycles,66111
+laredo_ubp,bench_peak_from_ns,31882.7
+laredo_ubp,bench_peak_to_ns,529011
+laredo_ubp,bench_throughput_pct,99.13
+laredo_ubp,cell_area_um2,450231
+laredo_ubp,core_area_um2,9.50762e+06
+laredo_ubp,die_area_um2,9.50822e+06
+laredo_ubp,excepted_endpoints,4818
+laredo_ubp,exceptions,17
+laredo_ubp,hold_slack_ns,0.029429
+laredo_ubp,max_delays_ns,8.51
+laredo_ubp,period_ns,8.51
+laredo_ubp,power_mw,133.234
+laredo_ubp,setup_slack_ns,0.361636
+laredo_ubp,synth_cells,16294
+laredo_ubp,timed_endpoints,23742
+laredo_ubp,wire_length_um,2.10443e+06
 ubp_part,bench_banks_cycles,18750
 ubp_part,bench_boundary_cycles,8766
 ubp_part,bench_cycles,66111

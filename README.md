@@ -9,28 +9,29 @@ the finished bricks out on a 32-bit AXI4-Stream. Detector positions and brick
 weights are written over AHB-Lite. The block `laredo_ubp` (on VDD) holds the
 partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
-![Routed block, run T6](runs/top_route.png)
+![Routed block, run T8](runs/top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views written. The partition's whole `signoff run` (run P12) ends
-SIGNOFF OPEN, with only the testbench's mutant figure open. The block's whole
-run on run T6 passes 22 checks, among them LVS, IR, gate-level simulation,
-equivalence and crossings. It misses setup by 0.889 ns on 10 endpoints,
-slew and capacitance limits on long spine nets, the `hclk` port skew
-(0.535 ns against 0.5), a buffer at two scan ports and the RTL proof of
-registers that synthesis merged; the back-end DRC deck found 105
-violations (two long decks had not ended when this landed). The project's
-own scripts have run on the final netlists of P12 and T6: the four netlist
-simulations pass, and flat timing misses setup by 0.177 ns on one register crossing. Every miss stands in
-signoff/pending with its figure and cause.
+hand-off views written, and the whole `signoff run` has ended at both
+levels. The partition's (run P12) ends SIGNOFF OPEN, with only the
+testbench's mutant figure open. The block's (run T8, the base flow plus the
+ECO stage on the sign-off extraction) ends SIGNOFF OPEN with 26 checks
+passing, among them setup, hold, clocks, DRC with the kit's extra rules,
+LVS, IR, gate-level simulation and equivalence. Open at the block: one SRAM
+read data pin at 86.4 fF against its 64 fF, the RTL proof of 265 registers
+behind one unpaired register of `u_bcast`, the mutant figure (24 of 30) and
+the partition's own OPEN. The project's own scripts have run on the final
+netlists of P12 and T8: the four netlist simulations pass, and flat timing
+passes setup and hold but misses the spread of all sinks by 0.002 ns. Every
+miss stands in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner | 8.51 ns, slack >= 0 | partition +0.218 ns (sign-off); block -0.889 ns (sign-off, 10 endpoints); flat -0.177 ns on one `hclk` to `clk` crossing | P12, T6 |
-| Hold, every corner | slack >= 0 | partition +0.060 ns (fast); block +0.069 ns (fast); flat +0.061 ns (fast) | P12, T6 |
-| Clock insertion, port to every sink | <= 5.1 ns (plan 4.6) | 3.955 ns slow, 1.810 ns fast (flat) | P12 + T6 |
-| Spread of all sinks | <= 0.8 ns | 0.750 ns slow, 0.347 ns fast (flat) | P12 + T6 |
-| SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.167 ns (flat) | P12 + T6 |
+| Core clock, setup, slow corner | 8.51 ns, slack >= 0 | partition +0.218 ns (sign-off); block +0.362 ns (sign-off); flat +0.242 ns | P12, T8 |
+| Hold, every corner | slack >= 0 | partition +0.060 ns (fast); block +0.029 ns; flat +0.026 ns (fast) | P12, T8 |
+| Clock insertion, port to every sink | <= 5.1 ns (plan 4.6) | 3.971 ns slow, 1.833 ns fast (flat) | P12 + T8 |
+| Spread of all sinks | <= 0.8 ns | 0.802 ns slow (miss), 0.401 ns fast (flat) | P12 + T8 |
+| SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.164 ns (flat) | P12 + T8 |
 | Throughput, sustained workload | >= 80% of peak | 99.13% | bench `test=workload` |
 | Static IR drop (sign-off, workload power) | <= 2% (0.5% partition, 1.1% top) | partition 0.14% (VDD_BP), 0.14% (VSS); block VDD 0.17%, VDD_BP 0.14%, VSS 0.24% | P12, T6 |
 | Partition cells | about 18,000 | 18,308 synthesized (17,202 without buffers and ties) | P12 |
@@ -39,9 +40,9 @@ signoff/pending with its figure and cause.
 | Partition utilization | 53% | 51.6% placed, 56.7% routed (miss) | P7, P12 |
 | Coverage | 90% lines and branches | block 99.22% / 98.82%, partition 99.64% / 99.11% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | block 24/30 and 17/20, partition 25/30 and 19/20 (open) | `signoff run --only mutants` |
-| Scan shift, 11 chains | every chain its length | pass (1,608 / 1,609 a partition, 1,472, 1,472, 96) | `make sims` on P12 + T6 |
-| Four-state reset, array off, memory BIST | pass on the final netlist | pass, pass, pass | `make sims` on P12 + T6 |
-| `signoff run` at both levels | SIGNOFF PASS | partition OPEN (mutants); block FAIL (DRC decks not ended at landing) | P12, T6 |
+| Scan shift, 11 chains | every chain its length | pass | `make sims` on P12 + T8 |
+| Four-state reset, array off, memory BIST | pass on the final netlist | pass, pass, pass | `make sims` on P12 + T8 |
+| `signoff run` at both levels | SIGNOFF PASS | partition OPEN (mutants); block OPEN (capacitance 1 pin, rtl registers, mutants, levels) | P12, T8 |
 
 ## Using the repository
 
@@ -69,6 +70,7 @@ takes about three hours. Other targets:
 | `make part-views` | Partition hand-off views: LEF, Liberty and SPEF a corner (each corner in its own session), netlist, SDC of each mode; the GDS is `6_final.gds` |
 | `make part-clock-report-routed` | Insertion, spread and SRAM-to-capture skew of the routed partition tree |
 | `make top-place`, `make top-cts`, `make top-finish` | Block flow by stage (build/flow_top) |
+| `make top-eco` | ECO on the routed block from its sign-off extraction, routed again and finished as flow variant eco |
 | `make top-views`, `make top-signoff` | Block hand-off views, and the block's whole sign-off run |
 | `make sims` | Scan shift through all 11 chains, four-state reset, array off and memory BIST on the final netlists, each with a bad input that must fail |
 | `make flat-timing`, `make flat-timing-bad` | Both levels flat in OpenSTA: insertion, spread, partition and SRAM clock budgets, slack per mode and corner; and its doctored input |
@@ -82,7 +84,7 @@ NumPy and pytest.
 
 ## Hand-off views
 
-| View | Partition (build/flow/results/ihp-sg13g2/ubp_part/base) | Block (build/flow_top/results/ihp-sg13g2/laredo_ubp/base) |
+| View | Partition (build/flow/results/ihp-sg13g2/ubp_part/base) | Block (build/flow_top/results/ihp-sg13g2/laredo_ubp/eco) |
 |---|---|---|
 | GDS | `6_final.gds` | `6_final.gds` (partitions and SRAMs merged) |
 | LEF | `ubp_part.lef` | `laredo_ubp.lef` |

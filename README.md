@@ -33,9 +33,9 @@ miss stands in signoff/pending with its figure and cause.
 | Spread of all sinks | <= 0.8 ns | 0.802 ns slow (miss), 0.401 ns fast (flat) | P12 + T8 |
 | SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.164 ns (flat) | P12 + T8 |
 | Throughput, sustained workload | >= 80% of peak | 99.13% | bench `test=workload` |
-| Static IR drop (sign-off, workload power) | <= 2% (0.5% partition, 1.1% top) | partition 0.14% (VDD_BP), 0.14% (VSS); block VDD 0.17%, VDD_BP 0.14%, VSS 0.24% | P12, T6 |
+| Static IR drop (sign-off, workload power) | <= 2% (0.5% partition, 1.1% top) | partition 0.14% (VDD_BP), 0.14% (VSS); block VDD 0.25%, VDD_BP 0.14%, VSS 0.19% | P12, T8 |
 | Partition cells | about 18,000 | 18,308 synthesized (17,202 without buffers and ties) | P12 |
-| Top cells | about 14,000 | 16,273 synthesized with 4 SRAMs and 4 partitions (15,181 without buffers and ties); 23,772 routed without fill | T6 |
+| Top cells | about 14,000 | 16,273 synthesized with 4 SRAMs and 4 partitions (15,181 without buffers and ties); 23,772 routed without fill in T6 | T6 |
 | Outline | 1.5:1, partitions 2 x 2, channels <= 30 um | 3,776.88 x 2,517.48 um (1.500:1), 30 um channels | T6 |
 | Partition utilization | 53% | 51.6% placed, 56.7% routed (miss) | P7, P12 |
 | Coverage | 90% lines and branches | block 99.22% / 98.82%, partition 99.64% / 99.11% | `signoff run --only coverage` |

@@ -3,7 +3,9 @@
 SHELL = /bin/bash
 PART_CONFIG = $(CURDIR)/flow/ubp_part/config.mk
 PART_WORK = $(CURDIR)/build/flow
-PART_THREADS ?= 7
+# Thread counts are fixed, since the placer and router repeat a run exactly
+# only at the same count.
+PART_THREADS ?= 8
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=$(PART_THREADS)
 PART_RESULTS = $(PART_WORK)/results/ihp-sg13g2/ubp_part/base
 PART_LOGS = $(PART_WORK)/logs/ihp-sg13g2/ubp_part/base
@@ -22,7 +24,7 @@ build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance  : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: signoff part-signoff-run part-check-route sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-model ci-bench ci-top part-clean
+.PHONY: signoff part-signoff-run part-signoff-release part-check-route sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-model ci-bench ci-top part-clean
 .PHONY: part-cts part-clean-cts part-clock-report part-route part-clean-route part-finish part-views part-route-image part-clock-report-routed
 
 # partition flow, stage by stage
@@ -166,6 +168,16 @@ signoff:
 # the partition's whole sign-off run on the views as they stand
 part-signoff-run:
 	signoff run signoff/ubp_part.toml -D part=$(PART_RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ubp_part
+
+# The release bars on the same layouts, in folders of their own. They may
+# run beside make signoff once its views are written: the partition's
+# beside the block's flow, the block's beside the block's own whole run,
+# whose partition run (build/signoff/ubp_part) the check levels reads. Both
+# record, so that the record check reads this run's figures whichever of
+# the two runs ends first.
+RELEASE_JOBS ?= 3
+part-signoff-release:
+	signoff run signoff/ubp_part.toml -D part=$(PART_RESULTS) -j $(RELEASE_JOBS) --release --record --out build/signoff/ubp_part.release
 
 # the same targets on the routed partition
 part-check-route:

@@ -2,14 +2,14 @@
 
 TOP_CONFIG = $(CURDIR)/flow/laredo_ubp/config.mk
 TOP_WORK = $(CURDIR)/build/flow_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 7
 PART_VIEWS ?= $(PART_RESULTS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS)
 TOP_BASE = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/eco
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-signoff-run top-eco-spef top-eco top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
+.PHONY: top-signoff-run top-signoff-release top-eco-spef top-eco top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
 
 # partition LEF for the top, without its Metal5 obstructions
 TOP_PART_LEF = $(TOP_WORK)/part_lef/ubp_part.lef
@@ -127,6 +127,9 @@ top-signoff: top-views
 
 top-signoff-run:
 	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/laredo_ubp
+
+top-signoff-release:
+	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) -j $(RELEASE_JOBS) --release --record --out build/signoff/laredo_ubp.release
 
 top-clean:
 	rm -rf $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp $(TOP_WORK)/logs/ihp-sg13g2/laredo_ubp $(TOP_WORK)/reports/ihp-sg13g2/laredo_ubp $(TOP_WORK)/objects/ihp-sg13g2/laredo_ubp

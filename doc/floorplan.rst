@@ -19,23 +19,18 @@ that their pins face north. The lanes fill the band between the two macro
 rows, and the broadcast receiver fills the port gap between the trace banks,
 where every port of the partition lies. You build the partition through
 placement with ``make part-place``. The figures in this section come from
-run P6 unless another run is named.
-
-Note that the netlist of runs P6 and T3 lacked the back end of the lanes
-(two nets of ``ubp_part`` were undriven after synthesis, see run P7). Runs P7
-and T4 repeat both levels on the corrected netlist with ``LANES`` = 1 and the
-same outlines: 18,312 synthesized partition cells, 3,217 scan flops, 51.6%
-utilization, and a placed slack of +0.436 ns in the partition and +0.38 ns
-in the top. The derivations below keep the figures of P6 and T3, which lie
-within 2% of utilization of the corrected ones, until the outline is derived
-again.
+run R1, the closure run of ``make signoff``, unless another run is named.
+The partition has one lane (``LANES`` = 1, run P7).
 
 Size
 ~~~~
 
-The width follows from the macros and the port gap, the height from the
-utilization target of 53% (standard cells, tie cells and macros over the
-core area).
+The width follows from the macros and the port gap. The height follows from
+the utilization target of 53% (standard cells, tie cells and macros over the
+core area), which the floorplan check holds to within 2 points on the placed
+and on the routed partition. The tree, hold repair and diodes add about 3
+points between placement and routing, so the routed area sets the least
+height.
 
 .. list-table::
    :header-rows: 1
@@ -55,33 +50,41 @@ core area).
    * - Die width
      - 1,873.44 um (3,903 sites)
      - 2 x 784.48 + 300.64 + 2 x 1.92
-   * - Cell area
-     - 401,575 um2
-     - placed cells of run P6, scan flops, tie cells and repair buffers
+   * - Cell area, placed
+     - 378,838 um2
+     - ``scripts/cell_census.py`` on ``3_place.odb``, scan flops, tie cells
+       and repair buffers included
+   * - Cell area, routed
+     - 440,738 um2
+     - the same on ``6_final.odb``, clock tree, hold buffers and 455 diodes
        included
+   * - Least core height
+     - 1,012.5 um
+     - (440,738 + 4 x 150,102) / (0.55 x 1,869.60), so that the routed
+       utilization stays at most 55%
    * - Core height
      - 1,013.04 um (268 rows)
-     - (401,575 + 4 x 150,102) / (0.53 x 1,869.60) = 1,011.2 um, rounded
-       up to whole rows of 3.78 um
+     - the least height rounded up to whole rows of 3.78 um
    * - Die height
      - 1,020.60 um
      - core height + 2 x 3.78
    * - Band between the macro rows
      - 630.36 um
      - 1,013.04 - 2 x 191.34
-   * - Utilization
-     - 52.9%
-     - measured by ``make part-check-place`` in run P6
+   * - Utilization, placed
+     - 51.7%
+     - (378,838 + 600,410) / (1,869.60 x 1,013.04)
    * - Utilization, routed
-     - 54.8%
-     - ``scripts/check_floorplan.py part`` on the routed database of run
-       P15, within the target of 53 +- 2%
+     - 55.0%
+     - (440,738 + 600,410) / (1,869.60 x 1,013.04), at the upper edge of
+       the check's tolerance
 
-The height was set from the cell area of run P4 (401,000 um2) and still
-gives 268 rows with the area of run P6. When the RTL changes the cell area
-by more than about 7,000 um2 (one row), you must set ``PART_HEIGHT`` in
-``flow/ubp_part/config.mk`` again and restart with
-``make part-clean-floorplan part-place``.
+The height of 268 rows was first set from the cell area of run P4 at two
+lanes and kept when the partition went to one lane, because the routed area
+then rose by the clock tree and hold buffers as much as the lane had saved.
+When the routed cell area changes by more than about 7,000 um2 (one row),
+you must set ``PART_HEIGHT`` in ``flow/ubp_part/config.mk`` again and
+restart with ``make part-clean-floorplan part-place``.
 
 Cell count
 ~~~~~~~~~~
@@ -97,21 +100,25 @@ floorplan step removes the buffers that ABC inserts.
 .. list-table::
    :header-rows: 1
 
-   * - Stage (run P6)
+   * - Stage (run R1, ``scripts/cell_census.py``)
      - Cells
      - Of which
    * - Synthesis
-     - 18,773
-     - 1,145 ABC buffers, 41 clock gates, 4 SRAMs
+     - 18,308
+     - 1,104 ABC buffers, 46 clock gates, 3,217 flops (the 4 SRAMs apart)
    * - Synthesis without ABC buffers
-     - 17,628
+     - 17,204
      - the figure to compare with the estimate of 18,000
    * - Floorplan
-     - 21,495
-     - 3,612 scan flops, 3,869 tie cells
+     - 20,683
+     - 3,217 scan flops, 3,481 tie cells
    * - Placement
-     - 23,491
-     - 1,998 port and repair buffers
+     - 23,013
+     - 2,332 port and repair buffers
+   * - Routing
+     - 24,978
+     - 4,098 buffers and delay cells, 2,082 inverters; 455 antenna diodes
+       and the fill apart
 
 Every flop of the kit has a reset pin, so each flop without a reset in the
 RTL takes a ``sg13g2_tiehi`` on ``RESET_B``. These tie cells are a sixth of
@@ -204,7 +211,7 @@ one strip and up the next. Each chain starts at ``scan_in[i]`` and ends at
 ``scan_out[i]``, and every scan flop and clock gate has its test enable on
 ``scan_en``. The partition has no synchronizer. The stitching script would
 still move one off the end of a chain, and ``make part-check-place`` fails a
-chain that ends on one. In run P6 each chain holds 1,806 flops.
+chain that ends on one. In run R1 the chains hold 1,608 and 1,609 flops.
 
 Flow and checks
 ~~~~~~~~~~~~~~~
@@ -321,8 +328,8 @@ gates that it finds:
 A macro input's gate is 0.20 um2 and its LEF adds up to 11 um2 of Metal2
 inside the macro, so about 150 um of Metal2 outside takes it to the
 ratio of 200. The router adds its own diodes where its check fails (8 in
-run P15). On the GDS of run P15 the stricter deck lists no gate, where it listed
-six over 200 on that of run P12.
+run P15). On the GDS of runs P15 and R1 the stricter deck lists no gate,
+where it listed six over 200 on that of run P12.
 
 Partition power grid
 --------------------
@@ -360,10 +367,10 @@ over the SRAMs.
 The partition's share of the static drop is 0.5% of 1.2 V, 6.0 mV, from its
 pins to any cell. Because the straps themselves are the pins, the drop
 inside the partition is that of the vias and rails under a strap. The
-following estimate uses twice the power that ``report_power`` gives on the
-placed partition of run P6 with an input activity of 0.2 (44.6 mW of cells,
-11.8 mW of SRAMs, no clock tree), and cells packed at the placement density
-of 0.6.
+following estimate takes 1.25 times the partition's power in the peak
+window of the workload as sign-off gives it in run R1 (30.7 mW, so 38.4 mW),
+counts all of it as drawn by the standard cells (440,738 um2), and packs the
+cells at the placement density of 0.6.
 
 .. list-table::
    :header-rows: 1
@@ -371,23 +378,24 @@ of 0.6.
    * - Path
      - Estimate
    * - Current of one rail segment (3.78 x 100 um of rows)
-     - 42 uA
+     - 16.5 uA
    * - Via stack Metal1 to TopMetal1 (4 cuts a layer, 21 Ohm)
-     - 0.9 mV
+     - 0.35 mV
    * - Metal1 rail, 100 um between VDD_BP straps, fed at both ends
-     - 0.16 mV
+     - 0.06 mV
    * - SRAM strap over ``VDD!``, 100 um segments, half the macro's 4.9 mA
      - 0.13 mV
    * - Worst total
-     - about 1.2 mV (0.1%)
+     - about 0.54 mV (0.05%)
 
 The partition therefore keeps most of its 0.5% in reserve. The strap width
 of 15 um is set by the top, which carries VDD_BP north to south on TopMetal1
-over these straps. The figures above are hand estimates. Sign-off measured
-a static drop of 0.14% (1.7 mV) on VDD_BP on the routed partition of run
-P9, at the 28 mW of the peak workload. The flow's own final report reads
-1.46% on VDD_BP, with its default activity and feed points, and is not the
-figure that is judged.
+over these straps. The figures above are hand estimates of an average row.
+Sign-off measured 0.127% (1.52 mV) on VDD_BP and 0.124% on VSS on the routed
+partition of run R1, at its 30.7 mW, with the worst point at a clock buffer
+near the partition's middle, where the current is several times that of an
+average row. The flow's own final report uses its default activity and
+feed points and is not the figure that is judged.
 
 Partition constraints
 ---------------------
@@ -447,58 +455,34 @@ partition's tree may take up to 3.0 ns from this pin to any flop or SRAM
 clock pin at the slow corner, and each SRAM's clock pin and its capture
 flops must lie within 0.3 ns (section "Partition clock tree").
 
-.. list-table::
-   :header-rows: 1
-
-   * - Slack, run P6, placed, ideal clocks
-     - ``func``
-     - ``flow``
-     - ``shift``
-   * - Setup WNS, slow corner
-     - +0.336 ns
-     - +0.336 ns
-     - +16.534 ns
-   * - Setup TNS, slow corner
-     - 0
-     - 0
-     - 0
-   * - Hold WNS, fast corner, before any hold repair
-     - -0.675 ns
-     - -0.675 ns
-     - -0.675 ns
-
-The worst setup path runs from the broadcast queue's read pointer
-(``u_bcrx.read_ptr_q``) through the queue's read multiplexer into the
-subtraction of ``u_setup.offset``. Every hold miss in ``func`` (214
-endpoints) is at an SRAM input, and they are left to the repair after the
-clock tree.
-
-On the routed partition of run P15, sign-off times both modes at three
-corners on extracted parasitics. Every figure is met.
+On the routed partition of run R1, sign-off times both modes at three
+corners on extracted parasitics. Every figure is met. The least hold slack
+lies at the fast corner on a write data input of ``u_voxel1``
+(``u_vacc.mem_wdata[118]`` to ``A_DIN[54]``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Slack, run P15, routed
+   * - Slack, run R1, routed
      - Slow
      - Typical
      - Fast
    * - Setup, ``func``
-     - +0.218 ns
-     - +2.439 ns
-     - +3.031 ns
+     - +0.258 ns
+     - +2.788 ns
+     - +3.252 ns
    * - Hold, ``func``
-     - +0.251 ns
-     - +0.128 ns
-     - +0.058 ns
+     - +0.188 ns
+     - +0.081 ns
+     - +0.005 ns
    * - Setup, ``shift``
-     - +16.221 ns
-     - +17.240 ns
-     - +17.832 ns
+     - +16.775 ns
+     - +17.589 ns
+     - +18.053 ns
    * - Hold, ``shift``
-     - +0.251 ns
-     - +0.128 ns
-     - +0.058 ns
+     - +0.188 ns
+     - +0.081 ns
+     - +0.005 ns
 
 Partition clock tree
 --------------------
@@ -706,9 +690,10 @@ spine is rounded to whole rows of 3.78 um. The spine must hold the macro row
 
 With the partition abstract of 1,873.44 x 1,020.60 um this gives a die of
 3,776.88 x 2,517.48 um (1.500:1) and a spine of 476.28 um, which leaves a
-band of 254.94 um above the macro row. In run T3 the placed top holds
-350,105 um2 of cells (scan flops, tie cells and repair buffers included) in
-1,056,340 um2 of rows, so it uses 33% of them.
+band of 254.94 um above the macro row. In run R1 the placed top holds
+376,867 um2 of cells (scan flops, tie cells, clamps and repair buffers
+included, ``scripts/cell_census.py`` on ``3_place.odb``) in 1,056,101 um2 of
+rows, so it uses 35.7% of them.
 
 The spine bounds the partition's height. In run T1 a partition of
 1,873.44 x 1,130.22 um left a spine of 257 um and a band of 36 um, about
@@ -737,7 +722,7 @@ logic through the gap, and the channel gap between ``u_stage1`` and
 
    * - Instance
      - Orientation
-     - Place (run T3)
+     - Place (runs T3 to R1)
    * - ``u_part0``, ``u_part1``
      - R0
      - (0, 0), (1,903.44, 0)

@@ -46,14 +46,15 @@ lib = { slow = "$part/ubp_part_slow.lib", typical = "$part/ubp_part_typ.lib", fa
 # Power and IR drop are taken over the peak window of the workload run, from
 # the first ingest beat after PASS_START to the last one, where the lanes
 # gather at full rate while the next trace loads. Each rail enters at five
-# TopMetal2 taps on the north edge, on the northmost strap of its net
-# (flow/laredo_ubp/pdn.tcl).
+# TopMetal2 taps on the north edge, VDD on its northmost strap, VDD_BP and
+# VSS on stubs 40 and 80 um east of it that rise to the edge through gaps in
+# the straps above them (flow/laredo_ubp/pdn.tcl).
 [power]
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 378.0, 2507.48], ["TopMetal2", 1133.0, 2507.48], ["TopMetal2", 1888.0, 2507.48], ["TopMetal2", 2644.0, 2507.48], ["TopMetal2", 3399.0, 2507.48]]
-sources.VDD_BP = [["TopMetal2", 378.0, 2487.48], ["TopMetal2", 1133.0, 2487.48], ["TopMetal2", 1888.0, 2487.48], ["TopMetal2", 2644.0, 2487.48], ["TopMetal2", 3399.0, 2487.48]]
-sources.VSS = [["TopMetal2", 378.0, 2467.48], ["TopMetal2", 1133.0, 2467.48], ["TopMetal2", 1888.0, 2467.48], ["TopMetal2", 2644.0, 2467.48], ["TopMetal2", 3399.0, 2467.48]]
+sources.VDD_BP = [["TopMetal2", 418.0, 2507.48], ["TopMetal2", 1173.0, 2507.48], ["TopMetal2", 1928.0, 2507.48], ["TopMetal2", 2684.0, 2507.48], ["TopMetal2", 3439.0, 2507.48]]
+sources.VSS = [["TopMetal2", 458.0, 2507.48], ["TopMetal2", 1213.0, 2507.48], ["TopMetal2", 1968.0, 2507.48], ["TopMetal2", 2724.0, 2507.48], ["TopMetal2", 3479.0, 2507.48]]
 
 # A transfer is taken when htrans[1] is set (NONSEQ or SEQ), and IDLE and
 # BUSY get the same zero-wait OKAY, so htrans[0] is never read.

@@ -71,15 +71,50 @@ proc draw_strap {net_name layer_name x_min x_max y_min y_max} {
 set strap_pitch [expr {round(100.0 * $dbu)}]
 set rail_width [expr {round(16.0 * $dbu)}]
 set rail_step [expr {round(20.0 * $dbu)}]
+set north_y [expr {[$die yMax] - round(2.0 * $dbu) - 2 * $rail_step - $rail_width}]
+
+# Each tap group holds a VDD tap on its strap and stubs for VDD_BP and VSS
+# that run north through gaps cut in the straps above them, so that a chip
+# wire on TopMetal2 reaches every tap from the north edge. A gap leaves
+# 4 um to the stub, as between the straps.
+set tap_width $rail_width
+set stub_step [expr {round(40.0 * $dbu)}]
+set gap_side [expr {$tap_width / 2 + round(4.0 * $dbu)}]
+set tap_x {}
+for {set tap 0} {$tap < 5} {incr tap} {
+  # Put each tap's centre on a whole micron, which keeps its edges on the
+  # drawing grid.
+  lappend tap_x [expr {round(($tap + 0.5) * [$die xMax] / 5.0 / $dbu) * $dbu}]
+}
+set north_gaps [dict create VSS {} VDD_BP {} VDD {}]
+foreach x $tap_x {
+  dict lappend north_gaps VDD_BP [list [expr {$x + 2 * $stub_step - $gap_side}] [expr {$x + 2 * $stub_step + $gap_side}]]
+  dict lappend north_gaps VDD [list [expr {$x + $stub_step - $gap_side}] [expr {$x + 2 * $stub_step + $gap_side}]]
+}
+
 set rail_groups 0
-for {set y [expr {[$die yMax] - round(2.0 * $dbu) - 2 * $rail_step - $rail_width}]} {$y > 0} {set y [expr {$y - $strap_pitch}]} {
+for {set y $north_y} {$y > 0} {set y [expr {$y - $strap_pitch}]} {
   foreach net {VSS VDD_BP VDD} offset {0 1 2} {
     set bottom [expr {$y + $offset * $rail_step}]
-    draw_strap $net TopMetal2 0 [$die xMax] $bottom [expr {$bottom + $rail_width}]
+    set start [$die xMin]
+    if {$y == $north_y} {
+      foreach gap [dict get $north_gaps $net] {
+        draw_strap $net TopMetal2 $start [lindex $gap 0] $bottom [expr {$bottom + $rail_width}]
+        set start [lindex $gap 1]
+      }
+    }
+    draw_strap $net TopMetal2 $start [$die xMax] $bottom [expr {$bottom + $rail_width}]
   }
   incr rail_groups
 }
-puts "pdn: $rail_groups groups of TopMetal2 straps for VDD, VDD_BP and VSS"
+set north_top [expr {$north_y + 2 * $rail_step + $rail_width}]
+foreach x $tap_x {
+  foreach net {VDD_BP VSS} offset {1 0} step {1 2} {
+    set stub_x [expr {$x + $step * $stub_step}]
+    draw_strap $net TopMetal2 [expr {$stub_x - $tap_width / 2}] [expr {$stub_x + $tap_width / 2}] [expr {$north_y + $offset * $rail_step}] $north_top
+  }
+}
+puts "pdn: $rail_groups groups of TopMetal2 straps for VDD, VDD_BP and VSS, stubs to the north edge at [llength $tap_x] taps"
 
 # Keep TopMetal1 free for the south pins' corridors: find the span of the
 # pins on the south edge.
@@ -134,33 +169,24 @@ define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {TopMetal1 TopMetal2}
 pdngen -skip_trim
 
-# Five TopMetal2 taps on each rail's northmost strap
-set tap_width [expr {round(16.0 * $dbu)}]
+# Five TopMetal2 taps a rail at the north edge: on the VDD strap, and on the
+# VDD_BP and VSS stubs 40 and 80 um east of it
 set tm2 [$tech findLayer TopMetal2]
-foreach name {VDD VDD_BP VSS} {
+foreach name {VDD VDD_BP VSS} step {0 1 2} offset {2 1 0} {
   set net [$block findNet $name]
-  set north_strap ""
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $tm2} continue
-      if {$north_strap eq "" || [$box yMax] > [$north_strap yMax]} {
-        set north_strap $box
-      }
-    }
-  }
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $name]
   }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
-  for {set tap 0} {$tap < 5} {incr tap} {
-    # Put the tap's centre on a whole micron, which keeps its edges on the
-    # drawing grid.
-    set x [expr {round(($tap + 0.5) * [$die xMax] / 5.0 / $dbu) * $dbu}]
+  set bottom [expr {$north_y + $offset * $rail_step}]
+  foreach x $tap_x {
+    set center [expr {$x + $step * $stub_step}]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $tm2 [expr {$x - $tap_width / 2}] [$north_strap yMin] [expr {$x + $tap_width / 2}] [$north_strap yMax]
+    odb::dbBox_create $bpin $tm2 [expr {$center - $tap_width / 2}] $bottom [expr {$center + $tap_width / 2}] $north_top
     $bpin setPlacementStatus FIRM
   }
-  puts [format "pdn: %s taps on TopMetal2 at y %.3f um" $name [expr {([$north_strap yMin] + [$north_strap yMax]) / 2.0 / $dbu}]]
+  puts [format "pdn: %s taps on TopMetal2 from y %.3f to %.3f um, first at x %.3f um" $name \
+    [expr {$bottom / double($dbu)}] [expr {$north_top / double($dbu)}] [expr {([lindex $tap_x 0] + $step * $stub_step) / double($dbu)}]]
 }

@@ -844,6 +844,10 @@ exits non-zero on any miss or on anything it cannot read.
    * - ``pin_edges``
      - the edges above; south pins over a partition on TopMetal1 (top); every
        port on the north edge (partition)
+   * - ``supply_taps``
+     - five TopMetal2 taps of each of VDD, VDD_BP and VSS, each ending at
+       most 2 um inside the north edge, with no other net's TopMetal2
+       within 2 um of the column from the tap to the edge (top)
    * - ``routing_layers``
      - signals up to TopMetal1 (top) or Metal5 (partition), supplies up to
        TopMetal2 (top) or TopMetal1 (partition)
@@ -853,7 +857,7 @@ exits non-zero on any miss or on anything it cannot read.
        ``scan_en``; no chain ends on a synchronizer's first stage
 
 ``make top-check-floorplan-bad`` runs the check on a doctored floorplan in
-``tests/cases/floorplan_bad`` and passes only if seven of the checks fail.
+``tests/cases/floorplan_bad`` and passes only if eight of the checks fail.
 
 Block power grid
 ----------------
@@ -898,9 +902,11 @@ five taps on the north edge.
      - VDD, VDD_BP, VSS
      - whole die
    * - TopMetal2
-     - five taps of 16 um on the northmost strap of each net
+     - five taps of 16 um a net: VDD on its northmost strap, VDD_BP and VSS
+       on stubs 40 and 80 um east of it that rise to the north edge through
+       gaps in the straps above them
      - VDD, VDD_BP, VSS
-     - north edge, at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width
+     - north edge, groups at 1/10, 3/10, 5/10, 7/10 and 9/10 of the width
 
 ``flow/laredo_ubp/pdn.tcl`` builds the grid in three steps. pdngen draws the
 Metal1 rails, the spine's TopMetal1 straps and the macro straps, with the
@@ -916,8 +922,13 @@ out the corridor of the south pins (x = 196 to 3,612 um in run T5), so
 that their signals keep TopMetal1. The corridor now covers nearly the whole
 south edge, so VDD reaches the spine from the north only, which is where
 its taps are. Every VDD strap on TopMetal2 must cross
-a VDD strap on TopMetal1, or it floats and the grid check fails. A last
-pdngen pass adds the vias between TopMetal1 and TopMetal2.
+a VDD strap on TopMetal1, or it floats and the grid check fails. The
+northmost group is drawn in pieces around the stubs of the taps. The VDD
+strap has one gap across both stubs of a group, so that no short piece of
+it is left without a via to TopMetal1. A last pdngen pass adds the vias between TopMetal1 and
+TopMetal2. Before run R2 the taps of the three rails stood one above the
+other on their straps, and a chip wire from the north could reach only the
+VDD taps.
 
 The TopMetal1 copies of the partition straps let the top's analysis carry
 VDD_BP from the north edge to the south partitions. A 15 um TopMetal1 strap

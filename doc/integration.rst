@@ -174,10 +174,14 @@ between studies, so the block contains no power switch. The partitions'
 cells and the SRAM pins ``VDD!`` and ``VDDARRAY!`` in the partitions are on
 VDD_BP, the top's cells and its four SRAMs on VDD.
 
-Each rail enters at five TopMetal2 taps of 16 x 16 um on the north edge. A
-tap is a pin on the northmost TopMetal2 strap of its net. The block's
-TopMetal2 straps run east to west over the whole width in groups of three
-(VSS, VDD_BP, VDD from south to north) at 100 um pitch.
+Each rail enters at five TopMetal2 taps, 16 um wide, on the north edge. The
+block's TopMetal2 straps run east to west over the whole width in groups of
+three (VSS, VDD_BP, VDD from south to north) at 100 um pitch, and the
+northmost group ends 2 um inside the north edge. A VDD tap is a pin on the
+northmost VDD strap. A VDD_BP or VSS tap is a stub of its own net that rises
+from its strap to the same height as the VDD strap, 40 or 80 um east of the
+VDD tap, through a gap cut in each strap above it. Each gap leaves 4 um to
+the stub on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -189,29 +193,24 @@ TopMetal2 straps run east to west over the whole width in groups of three
      - 378, 1,133, 1,888, 2,644, 3,399
      - 2,499.48 to 2,515.48
    * - VDD_BP
-     - 378, 1,133, 1,888, 2,644, 3,399
-     - 2,479.48 to 2,495.48
+     - 418, 1,173, 1,928, 2,684, 3,439
+     - 2,479.48 to 2,515.48
    * - VSS
-     - 378, 1,133, 1,888, 2,644, 3,399
-     - 2,459.48 to 2,475.48
+     - 458, 1,213, 1,968, 2,724, 3,479
+     - 2,459.48 to 2,515.48
 
-The sign-off takes these fifteen points as ideal sources for its static IR
-analysis (``power.sources`` in ``signoff/laredo_ubp.toml``). The drop of
-your grid up to the taps is not in the block's figures. The block's share of
-the specification's limit is 1.1% at the top and 0.5% in the partition at
-the peak workload's power. The measured drops and the current that each rail
-draws are in section "Figures" (rows F13 and F14).
+Every tap reaches to 2 um from the north edge, and the abstract has no
+TopMetal2 shape north of it, so your TopMetal2 reaches all fifteen taps
+from outside the block. Keep your wires 2 um from the block's straps beside
+each tap. No chip-level connection to the taps has been tried.
 
-Note that the taps of the three rails are stacked at the same x. Your
-TopMetal2 can reach a VDD tap across the free 2 um strip at the north edge.
-The VDD_BP and VSS taps lie 22 um and 42 um inside the edge, behind the VDD
-strap, so TopMetal2 cannot reach them from outside the block without
-crossing VDD. They can be reached from below through TopVia2 only where
-TopMetal1 is open under the tap, which the abstract allows in full at
-x = 1,888 and 3,399 um, for 7.84 um of the width at x = 378 um, and not at
-x = 1,133 and 2,644 um. No chip-level connection to the taps has been tried.
-The IR figures assume all five taps of each rail, so the drop with fewer
-taps connected has not been measured (section "Open items").
+The sign-off takes a point on each of these fifteen taps, at y = 2,507.48
+um, as an ideal source for its static IR analysis (``power.sources`` in
+``signoff/laredo_ubp.toml``). The drop of your grid up to the taps is not in
+the block's figures, and the figures assume all five taps of each rail. The
+block's share of the specification's limit is 1.1% at the top and 0.5% in
+the partition at 1.25 times the peak workload's power. The measured drops
+and the current that each rail draws are in section "Figures".
 
 Connect VDD_BP to the rail that the board switches, and keep VDD on whenever
 the chip runs. The top holds every partition output at 0 by its own clamps

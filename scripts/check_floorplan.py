@@ -37,6 +37,12 @@ TOP_PARTITIONS = {"u_part0": "R0", "u_part1": "R0", "u_part2": "MX", "u_part3": 
 TOP_CHAINS = {8: "clk", 9: "clk", 10: "hclk"}
 PART_CHAINS = {0: "clk", 1: "clk"}
 
+# supply taps of the top: five a rail on TopMetal2 at the north edge
+TAP_NETS = ["VDD", "VDD_BP", "VSS"]
+TAPS_PER_NET = 5
+TAP_EDGE_UM = 2.0
+TAP_SPACING_UM = 2.0
+
 SOUTH_PATTERNS = [r"hsel", r"haddr\[", r"htrans\[", r"hwrite", r"hsize\[", r"hwdata\[", r"hready$",
                   r"hreadyout", r"hresp", r"hrdata\[", r"irq", r"pwr_en", r"pwr_good", r"clk",
                   r"rst_n", r"hclk", r"hresetn", r"test_mode", r"scan_en", r"scan_in\[", r"scan_out\["]
@@ -262,6 +268,42 @@ def check_pins(check, block, level, die, boxes):
     check.report("pin_edges", misses, f"{count} signal pins")
 
 
+def check_taps(check, block, die):
+    tm2 = block.getDataBase().getTech().findLayer("TopMetal2")
+    others = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer() == tm2:
+                    others.append((net.getName(), box_um(block, wire)))
+    misses = []
+    count = 0
+    for name in TAP_NETS:
+        bterm = block.findBTerm(name)
+        shapes = list(pin_boxes(block, bterm)) if bterm else []
+        if len(shapes) != TAPS_PER_NET:
+            misses.append(f"{name} has {len(shapes)} taps, expected {TAPS_PER_NET}")
+        for layer, box in shapes:
+            count += 1
+            where = f"{name} tap at x {(box[0] + box[2]) / 2:.2f} um"
+            if layer != "TopMetal2":
+                misses.append(f"{where} is on {layer}, not TopMetal2")
+                continue
+            if die[3] - box[3] > TAP_EDGE_UM + 1e-3:
+                misses.append(f"{where} ends {die[3] - box[3]:.2f} um inside the north edge")
+            # A chip wire comes down onto the tap from the north edge, so no
+            # other net may lie in that column or on the tap.
+            for other, shape in others:
+                if other == name:
+                    continue
+                if (shape[0] < box[2] + TAP_SPACING_UM and box[0] - TAP_SPACING_UM < shape[2]
+                        and shape[3] > box[1] - TAP_SPACING_UM and shape[1] < die[3]):
+                    misses.append(f"{where} is blocked from the north edge by {other} at "
+                                  f"({shape[0]:.2f}, {shape[1]:.2f}) to ({shape[2]:.2f}, {shape[3]:.2f})")
+                    break
+    check.report("supply_taps", misses, f"{count} taps of {', '.join(TAP_NETS)}")
+
+
 def layer_rank(name):
     if name not in LAYER_ORDER:
         raise RuntimeError(f"unknown layer {name}")
@@ -466,6 +508,8 @@ def main():
         check_macros(check, block, args.level, boxes)
         check_keepouts(check, block, args.level)
         check_pins(check, block, args.level, die, boxes)
+        if args.level == "top":
+            check_taps(check, block, die)
         check_layers(check, block, args.level, settings)
         check_scan(check, block, args.level)
     except Exception as error:  # a check that cannot read its input fails

@@ -94,7 +94,8 @@ part-check-floorplan:
 
 # Show that the check fails on a doctored floorplan: a partition and a macro
 # turned, a wide channel, a pin on the wrong edge and layer, a cell in a
-# keep-out and broken chains.
+# keep-out, broken chains, and VDD_BP taps behind the VDD strap with no VSS
+# tap at all.
 TOP_BAD_CASE = tests/cases/floorplan_bad
 TOP_KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 top-check-floorplan-bad:
@@ -103,7 +104,7 @@ top-check-floorplan-bad:
 	  --lef $(TOP_KIT_LEF)/sg13g2_tech.lef --lef $(TOP_KIT_LEF)/sg13g2_stdcell.lef \
 	  --lef $(TOP_KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(TOP_BAD_CASE)/ubp_part.lef \
 	  --config $(TOP_CONFIG) > $(TOP_WORK)/floorplan_bad.log 2>&1
-	for check in partition_orientation channels macro_orientation keepouts pin_edges routing_layers scan_chains; do \
+	for check in partition_orientation channels macro_orientation keepouts pin_edges supply_taps routing_layers scan_chains; do \
 	  grep -q "^check $$check: FAIL" $(TOP_WORK)/floorplan_bad.log || { echo "check $$check did not fail"; exit 1; }; \
 	done
 	grep -q "^check aspect_ratio: PASS" $(TOP_WORK)/floorplan_bad.log

@@ -20,7 +20,7 @@ COMPONENTS 12 ;
     - u_ahb.req_q sg13g2_sdfrbpq_1 + PLACED ( 1700000 1350000 ) N ;
     - u_ingest.beat_q sg13g2_sdfrbpq_1 + PLACED ( 2000000 1338000 ) N ;
 END COMPONENTS
-PINS 9 ;
+PINS 11 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER TopMetal1 ( -820 -1640 ) ( 820 1640 ) + FIXED ( 1888480 1640 ) N ;
     - hclk + NET hclk + DIRECTION INPUT + USE SIGNAL
@@ -39,10 +39,24 @@ PINS 9 ;
       + PORT + LAYER TopMetal1 ( -820 -1640 ) ( 820 1640 ) + FIXED ( 1961440 1640 ) N ;
     - m_axis_tdata[0] + NET m_axis_tdata[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER TopMetal1 ( -820 -1640 ) ( 820 1640 ) + FIXED ( 2500000 1640 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 378000 2507480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 1133000 2507480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 1888000 2507480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 2644000 2507480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 3399000 2507480 ) N ;
+    - VDD_BP + NET VDD_BP + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 378000 2487480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 1133000 2487480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 1888000 2487480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 2644000 2487480 ) N
+      + PORT + LAYER TopMetal2 ( -8000 -8000 ) ( 8000 8000 ) + FIXED ( 3399000 2487480 ) N ;
 END PINS
-SPECIALNETS 1 ;
+SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED TopMetal2 16000 + SHAPE STRIPE ( 0 2507480 ) ( 3776880 * ) ;
+    - VDD_BP ( * VDD_BP ) + USE POWER
+      + ROUTED TopMetal2 16000 + SHAPE STRIPE ( 0 2487480 ) ( 3776880 * ) ;
 END SPECIALNETS
 NETS 10 ;
     - clk ( PIN clk ) ( u_ctrl.state_q CLK ) ( u_regs.ack_q CLK ) ( u_ingest.beat_q CLK ) ;

@@ -169,15 +169,13 @@ signoff:
 part-signoff-run:
 	signoff run signoff/ubp_part.toml -D part=$(PART_RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ubp_part
 
-# The release bars on the same layouts, in folders of their own. They may
-# run beside make signoff once its views are written: the partition's
-# beside the block's flow, the block's beside the block's own whole run,
-# whose partition run (build/signoff/ubp_part) the check levels reads. Both
-# record, so that the record check reads this run's figures whichever of
-# the two runs ends first.
-RELEASE_JOBS ?= 3
+# The release bars on the same layouts, in folders of their own. A release
+# run compares its figures with runs/signoff.csv and cannot record them, so
+# each level's release run starts once that level's recorded run has
+# written them. The block's release run reads the partition's run in
+# build/signoff/ubp_part for its check levels.
 part-signoff-release:
-	signoff run signoff/ubp_part.toml -D part=$(PART_RESULTS) -j $(RELEASE_JOBS) --release --record --out build/signoff/ubp_part.release
+	signoff run signoff/ubp_part.toml -D part=$(PART_RESULTS) -j $(RELEASE_JOBS) --release --out build/signoff/ubp_part.release
 
 # the same targets on the routed partition
 part-check-route:

@@ -130,7 +130,7 @@ top-signoff-run:
 	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/laredo_ubp
 
 top-signoff-release:
-	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) -j $(RELEASE_JOBS) --release --record --out build/signoff/laredo_ubp.release
+	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) -j $(RELEASE_JOBS) --release --out build/signoff/laredo_ubp.release
 
 top-clean:
 	rm -rf $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp $(TOP_WORK)/logs/ihp-sg13g2/laredo_ubp $(TOP_WORK)/reports/ihp-sg13g2/laredo_ubp $(TOP_WORK)/objects/ihp-sg13g2/laredo_ubp

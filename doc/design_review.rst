@@ -75,7 +75,7 @@ First review
        inputs on, the array clock running and ``pwr_en`` high, each by a gate
        after its sequencer register.
      - ``make sim-scan``: scan shift through all 11 chains of the final
-       netlists (partition run P12, block run T6) with ``test_mode`` high,
+       netlists (release run R2) with ``test_mode`` high,
        every chain its traced length; a cut chain fails
    * - R6
      - A core reset while an AHB write's request is raised: no
@@ -99,7 +99,7 @@ First review
        enables low at the edges around its ``A_BIST_EN`` change.
      - ``test=bist`` (requests mid-drain and power-down mid-BIST are
        refused); assertion in ``ubp_sram512x64``; ``make sim-bist``, the
-       March test on all 20 macros of the final netlists (runs P12 and T6),
+       March test on all 20 macros of the final netlists (release run R2),
        which passes and reports exactly the faulty macro's BIST_FAIL bit
        with a stuck cell planted
    * - R8
@@ -125,8 +125,10 @@ First review
      - VDD gets its own TopMetal1 straps over the north partitions; the
        partitions' VDD_BP and VSS straps are about 15 um at 100 um pitch.
      - ``signoff run`` ir at both levels with the north-edge taps as
-       sources: partition 0.14% on VDD_BP (run P12), block 0.17% on VDD,
-       0.14% on VDD_BP and 0.24% on VSS (run T6)
+       sources, at the peak workload's power: partition 0.127% on VDD_BP,
+       block 0.392% on VDD, 0.236% on VDD_BP and 0.323% on VSS (release
+       run R2); both levels added at 1.25 times that power, at most 0.559%
+       (``make ir-budget``)
 
 The reviewers also found three figures unset, now in the specification: the
 shift from the weighted term to the 32-bit sum (specification, "Interpolation,
@@ -184,7 +186,7 @@ Second review
        ``part_id`` is gated. This is applied after the clamps close and the
        array reset is asserted, before ``pwr_en`` falls, and released only
        after ``pwr_good``.
-     - ``make sim-array-off`` on the final netlists (runs P12 and T6),
+     - ``make sim-array-off`` on the final netlists (release run R2),
        which passes and fails with the clamps forced open; an assertion
        in ``laredo_ubp`` that every partition input is low while the inputs
        are off

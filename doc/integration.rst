@@ -4,14 +4,12 @@ Integration
 ``laredo_ubp`` is a hard block for the reconstruction chip. It contains four
 hardened partitions ``ubp_part`` on the switched rail VDD_BP, four SRAM
 macros and the top logic on VDD, and it is delivered as GDS, LEF, Liberty,
-netlist, parasitics, constraints and UPF. The layout of record is run T8
-(the block with its ECO stage), built on the partition of run P12. Run
-T10, built on the partition of run P15 with the current flow, has since
-passed sign-off timing and flat timing (setup +0.143 ns, hold +0.020 ns,
-spread 0.432 ns at the slow corner); this chapter's figures move to it once
-its whole sign-off run is read. Neither level is signed off yet. Section "Open items" lists what is missing, and
-section "Figures" holds every measured figure that the next closure run will
-change.
+netlist, parasitics, constraints and UPF. The layout of record is release
+1.0, built by ``make signoff`` as one command in run R2. The partition is
+signed off. The block is not, because the testbench catches 25 of 30 of
+its mutants against a bar of 26 (section "Open items"). Every other
+sign-off check and every project check passes on it. Section "Figures"
+holds every measured figure.
 
 The ports, the protocols and the register map are given in the interface
 chapter. The power sequence and the reset rules are the specification's
@@ -26,7 +24,7 @@ The block is a rectangle of 3,776.88 x 2,517.48 um (1.500:1, 9.508 mm2)
 with its origin at the lower left corner (LEF ``FOREIGN laredo_ubp 0 0``,
 ``CLASS BLOCK``). The core is the whole die. Every coordinate, edge and
 orientation in this chapter holds for the block placed R0 and is read from
-the abstract of run T8. The geometry changes only if the partition outline
+the abstract of run R2. The geometry changes only if the partition outline
 is derived again (floorplan chapter, "Derivation of the die").
 
 .. list-table::
@@ -62,7 +60,7 @@ rules require.
 Pins
 ----
 
-Signal pins sit on three edges. The abstract of run T8 gives the spans
+Signal pins sit on three edges. The abstract of run R2 gives the spans
 below. No pin is on the north edge, which carries only the supply taps.
 
 .. list-table::
@@ -261,8 +259,8 @@ acquisition buffer and the DMA, not on the branch to the block. If one of
 your registers is clocked an amount d earlier than that arrival, a path
 into the block gains d for setup and loses d of hold, and a path out of the
 block loses d for setup and gains d of hold. A later clock does the
-opposite. The ratio of slow to fast insertion of the block's tree (2.2 to
-2.3 in rows F1 and F5) will differ from that of your branch, so a balance
+opposite. The ratio of slow to fast insertion of the block's tree (2.3 to
+2.4 in rows F1 and F5) will differ from that of your branch, so a balance
 made at one corner leaves a difference at the other. Time the stream paths
 at both corners with the block's Liberty views or, better, flat with the
 block's netlist and parasitics.
@@ -623,20 +621,31 @@ write them.
      - ``build/signoff/laredo_ubp/ir``
 
 For a chip netlist you read ``6_final.v`` of the block and ``ubp_part.v``
-for its four ``ubp_part`` instances. The block's Liberty views were written
-in mode ``func`` with the tree built, from the partition's Liberty views.
-Their clock tree paths were not compared with flat timing, so use rows F1
-to F5 for the insertion. In the results of run T8, the block folder holds
-no ``6_final.sdc``. Use the files in constraints/ until the views are
-written again.
+for its four ``ubp_part`` instances (``laredo_ubp.v`` and ``ubp_part.v``
+also list the antenna diodes). The block's Liberty views were written in
+mode ``func`` with the tree built, one corner a session, from the
+partition's Liberty views. Their clock paths were not compared with flat
+timing, so use rows F1 to F5 for the insertion.
+
+The partition's Liberty views were compared with flat timing of the same
+run at every partition port (``make views-compare``, 2,264 arcs on the four
+instances). With the mode's derates, flat timing asks up to 0.388 ns more
+setup (mean 0.180 ns) and up to 0.205 ns more hold (mean 0.117 ns) at the
+slow corner than the views give, and up to 0.134 ns more setup and 0.079 ns
+more hold at the fast corner. With the derates removed the means fall to
+0.032 ns and 0.009 ns, so most of the difference is the 5% derate, which a
+Liberty view cannot carry. Clock-to-output agrees within 0.2 ns at slow and
+0.08 ns at fast. The block's own sign-off times the partitions by these
+views, so its hold slack (row F11) can read up to 0.08 ns better at the
+fast corner than flat timing (row F10), which is the figure to trust.
 
 Figures
 -------
 
-Every figure below was measured on the layout of record. ``flat`` is
-``make flat-timing`` on the final netlists and parasitics of runs P12 and
-T8, ``sims`` is ``make sims`` on the same netlists, and the others are
-``signoff run`` of the named run. A later closure run replaces this table.
+Every figure below was measured on release 1.0 (run R2). ``flat`` is
+``make flat-timing`` on the final netlists and parasitics of both levels,
+``sims`` is ``make sims`` on the same netlists, and the others are the
+level's ``signoff run`` (build/signoff/ubp_part and laredo_ubp).
 
 .. list-table::
    :header-rows: 1
@@ -647,83 +656,83 @@ T8, ``sims`` is ``make sims`` on the same netlists, and the others are
      - Slow
      - Typical
      - Fast
-     - Run
+     - Source
    * - F1
      - Latest sink from the ``clk`` port (limit 5.1 ns, plan 4.6 ns)
-     - 3.971 ns
+     - 3.772 ns
      - not measured
-     - 1.833 ns
+     - 1.609 ns
      - flat
    * - F2
      - Earliest sink from the ``clk`` port
-     - 3.168 ns
+     - 3.247 ns
      - not measured
-     - 1.432 ns
+     - 1.367 ns
      - flat
    * - F3
      - Spread over all 15,883 sinks (limit 0.8 ns)
-     - 0.802 ns (miss)
+     - 0.526 ns
      - not measured
-     - 0.401 ns
+     - 0.241 ns
      - flat
    * - F4
      - Partition clock pins from the ``clk`` port (plan 1.6 ns)
-     - 1.349 to 1.433 ns
+     - 1.497 to 1.538 ns
      - not measured
-     - 0.608 to 0.666 ns
+     - not measured
      - flat
    * - F5
      - Mean ``clk`` arrival at the registers as the block's sign-off
        measures it, the reference of the port budgets
-     - 3.495 ns
-     - 2.217 ns
-     - 1.494 ns
-     - T8
+     - 3.350 ns
+     - 2.121 ns
+     - 1.424 ns
+     - block
    * - F6
      - ``clk`` port registers, largest distance from the mean (limit
        0.5 ns)
-     - 0.380 ns
-     - 0.245 ns
-     - 0.167 ns
-     - T8
+     - 0.144 ns
+     - 0.108 ns
+     - 0.079 ns
+     - block
    * - F7
      - Mean ``hclk`` arrival at the registers as the block's sign-off
        measures it
-     - 1.821 ns
-     - 1.131 ns
-     - 0.742 ns
-     - T8
+     - 1.766 ns
+     - 1.085 ns
+     - 0.695 ns
+     - block
    * - F8
      - ``hclk`` port registers, largest distance from the mean (limit
        0.5 ns)
-     - 0.278 ns
-     - 0.195 ns
-     - 0.141 ns
-     - T8
+     - 0.159 ns
+     - 0.107 ns
+     - 0.079 ns
+     - block
    * - F9
      - Worst setup slack, ``func``
-     - +0.242 ns flat, +0.362 ns block, +0.218 ns partition
-     - partition +2.041 ns
-     - +2.479 ns flat, partition +2.741 ns
-     - flat, T8, P12
+     - +0.285 ns flat, +0.559 ns block, +0.258 ns partition
+     - +2.015 ns block, +2.788 ns partition
+     - +2.624 ns flat, +2.701 ns block, +3.252 ns partition
+     - flat, block, partition
    * - F10
      - Worst hold slack, ``func``
-     - +0.146 ns flat, partition +0.241 ns
-     - partition +0.125 ns
-     - +0.026 ns flat, partition +0.060 ns
-     - flat, P12
+     - +0.171 ns flat, +0.171 ns block, +0.188 ns partition
+     - +0.117 ns block, +0.081 ns partition
+     - +0.007 ns flat, +0.076 ns block, +0.005 ns partition
+     - flat, block, partition
    * - F11
-     - Worst hold slack of the block over every corner
-     - +0.029 ns
+     - Worst hold slack of the block over every mode and corner
+     - +0.076 ns
      -
      -
-     - T8
+     - block
    * - F12
      - Input capacitance of ``clk`` and ``hclk`` (Liberty view)
-     - 0.145 pF, 0.153 pF
-     - 0.145 pF, 0.154 pF
-     - 0.146 pF, 0.154 pF
-     - T8
+     - 0.163 pF, 0.174 pF
+     - 0.147 pF, 0.157 pF
+     - 0.131 pF, 0.140 pF
+     - block views
 
 .. list-table::
    :header-rows: 1
@@ -731,20 +740,23 @@ T8, ``sims`` is ``make sims`` on the same netlists, and the others are
 
    * - Row
      - Figure
-     - Run
+     - Source
    * - F13
-     - Power over the whole workload run (``test=workload``) at the
-       typical corner: block 133.2 mW, of which the four partitions
-       113.0 mW on VDD_BP (28.25 mW each, from the partition's own run) and
-       the top 20.2 mW on VDD. At 1.2 V that is about 94 mA on VDD_BP and
-       17 mA on VDD.
-     - T8, P12
+     - Power in the peak window of the workload run (``test=workload``,
+       31.9 to 529.0 us, full-rate gather while the next trace loads) at
+       the typical corner: block 147.5 mW, of which the four partitions
+       122.8 mW on VDD_BP (30.7 mW each, from the partition's own run) and
+       the top 24.7 mW on VDD. At 1.2 V that is about 102 mA on VDD_BP and
+       21 mA on VDD.
+     - block, partition
    * - F14
-     - Static IR drop at the power of F13, from ideal sources at the taps:
-       block VDD 0.25% (3.03 mV), VDD_BP 0.14% (1.66 mV) and VSS 0.19%
-       (2.23 mV) against 1.1%, partition VDD_BP 0.14% (1.7 mV) and VSS
-       0.14% against 0.5%
-     - T8, P12
+     - Static IR drop at 1.25 times the power of F13, both levels added
+       (``make ir-budget``): VDD 0.489% (5.87 mV, at a clock buffer of the
+       top's west column), VDD_BP 0.453% (of which 0.295% in the top, worst
+       at ``u_part0``'s straps, and 0.159% in the partition), VSS 0.559%,
+       against 2%. The maps are runs/ir_top_vdd.png,
+       runs/ir_top_vdd_bp.png and runs/ir_part_vdd_bp.png.
+     - block, partition
    * - F15
      - Scan chain lengths: 1,608 on chains 0, 2, 4 and 6, 1,609 on chains
        1, 3, 5 and 7, 1,477 on chain 8, 1,478 on chain 9 and 96 on chain 10.
@@ -753,71 +765,50 @@ T8, ``sims`` is ``make sims`` on the same netlists, and the others are
      - sims
    * - F16
      - Netlist simulations of scan shift, four-state reset, array off with
-       every partition output forced unknown, and memory BIST on all 20
-       macros. Each passes, and each fails on its bad input as it must.
+       every partition output forced unknown (runs/R2-isolation.rst), and
+       memory BIST on all 20 macros (runs/R2-bist.rst). Each passes, and
+       each fails on its bad input as it must.
      - sims
 
-The block's own sign-off (rows F9 and F11 for T8) times each partition as
-its Liberty view. Flat timing reads the top's one nominal extraction at both
-corners. The power and IR figures use activity from a simulation without
-cell delays, so glitch power is left out, and they average the whole
-workload run rather than its peak window.
+The block's own sign-off (F9 to F11) times each partition as its Liberty
+view, so for hold at the fast corner use the flat figure. Flat timing reads
+the sign-off extraction of each level at each corner. The power and IR
+figures use activity from a simulation without cell delays, so glitch power
+is left out.
 
 Open items
 ----------
 
-The design is not signed off. The rows of ``signoff/pending`` stand as
-follows, and the items after them were found while this chapter was written.
+The block is not signed off. What stands open, and what was found while
+this chapter was written:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Mutants (both levels)
-     - The testbench catches 25 of 30 mutants of the partition (83%) and 24
-       of 30 of the block (80%) against a bar of 85%. The pending list
-       gives for each survivor why no run within the interface chapter's
-       rules can fail on it. Both levels therefore end SIGNOFF OPEN, and
-       the block's level check stays open with the partition's.
-   * - Capacitance of one SRAM read pin
-     - ``u_stage0.u_macro/A_DOUT[59]`` drives 86.4 fF against the macro's
-       64 fF at the slow corner (run T8). Every other pin is within its
-       limit. The net was not traced.
-   * - Spread of the block's clock sinks
-     - 0.802 ns against 0.8 ns at the slow corner (row F3), from
-       ``u_mbist.u_collar.exp_q`` at 3.168 ns to
-       ``u_bcast.u_fifo.entry_q[1][23]`` at 3.971 ns. Everything else in
-       flat timing passes.
-   * - Partition utilization
-     - 56.7% routed against the floorplan target of 53% (run P12). The
-       outline was sized at placement and was not derived again.
-   * - Stricter antenna deck (a probe, not a sign-off check)
-     - Two gates at the pins of ``u_voxel1`` exceed a ratio of 200 (251.8
-       and 201.7) in the partition's GDS of run P12, and at the same places
-       in the block's GDS of run T6. The nets were not traced.
-   * - RTL registers of the block
-     - Run T8 left 265 registers behind ``u_bcast``'s read tags unmatched
-       with the RTL. The RTL change that declares those tags as packed
-       arrays was made after run T8, so its netlist and views do not
-       contain it. The block must be built again from it.
-   * - Supply taps
-     - The VDD_BP and VSS taps cannot be reached on TopMetal2 from outside
-       the block, and from below only under two of the five taps in full
-       and one in part (section "Supplies"). The abstract needs a change
-       that lets each rail be reached from outside the block before a chip
-       grid can be connected to it.
+   * - Block mutants
+     - The testbench catches 25 of 30 mutants of the block (83%) against a
+       bar of 85% (26 of 30), after three attempts. ``signoff/pending``
+       gives for each of the five survivors why no run within the
+       interface chapter's rules can fail on it. The block therefore ends
+       SIGNOFF OPEN, and FAIL under the release bars. The partition
+       catches 26 of 30 and is signed off.
+   * - Hold margin
+     - Flat timing gives +0.007 ns of hold at the fast corner and the
+       partition's own sign-off +0.005 ns, both at SRAM write-data inputs.
+       The target is met, with almost no margin for a different
+       extraction or a chip-level clock that arrives early.
    * - Antenna data
      - The block's LEF has no antenna figures for its pins (section
-       "Abstract and obstructions").
-   * - Hand-off folder
-     - The block folder of run T8 has no ``6_final.sdc`` (section
-       "Hand-off views").
-   * - IR at peak power
-     - The drop has been measured at the average power of the whole
-       workload run only. The figure for the peak window (full-rate gather
-       while the next trace loads) has not been measured.
+       "Abstract and obstructions"). The stricter antenna probe of the
+       block's GDS lists one net with a ratio of 200.7 against 200, which
+       the sign-off tool's notes allow.
+   * - Cell count
+     - 126,116 placed cells against the specification's estimate of about
+       86,000 (README).
    * - Not checked
      - Metal density (the sign-off DRC leaves it out), the typical corner in
-       flat timing, a capture cycle or ATPG pattern in scan, and any
-       chip-level connection of the block.
+       flat timing, a capture cycle or ATPG pattern in scan, a chip-level
+       connection to the supply taps, and any chip-level route over the
+       block.

@@ -31,3 +31,7 @@ P15,ubp_part,routed (diodes at delay cells; clock tree of P14),func,0.218,0,0.05
 T9,laredo_ubp,routed base (sign-off timing only),func,0.786,0.000,-0.029,0,0 (router),not read,not read,T9-base-flow-causes.rst
 T9,laredo_ubp,incremental ECO (sign-off timing only),func,0.765,0.000,0.054,4 (incremental global route),3 (router; shorts on TopMetal1),not read,not read,T9-base-flow-causes.rst
 T10,laredo_ubp,routed and incremental ECO on P15 (sign-off timing only),func,0.143,0.000,0.020,0,0 (router),not read,not read,T10-partition-p15.rst
+R1,ubp_part,routed (make signoff from a fresh clone),func,0.258,0,0.005,0,0,55.0,440738,R1-closure-run.rst
+R1,laredo_ubp,routed and incremental ECO (make signoff),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R1-closure-run.rst
+R2,ubp_part,routed (make signoff; equal to R1),func,0.258,0,0.005,0,0,55.0,440738,R2-release-run.rst
+R2,laredo_ubp,routed and incremental ECO (make signoff; tap stubs),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R2-release-run.rst

@@ -9,41 +9,84 @@ the finished bricks out on a 32-bit AXI4-Stream. Detector positions and brick
 weights are written over AHB-Lite. The block `laredo_ubp` (on VDD) holds the
 partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
-![Routed block, run T10](runs/top_route.png)
+![Routed block, run R2](runs/top_route.png)
 
-The design is **not signed off**, and `make signoff` has not yet run as one
-command. The last whole sign-off runs are P12 (partition) and T8 (block),
-both SIGNOFF OPEN. Since then both flows were fixed at the causes that T8's
-ECO had covered. The partition of run P15 passed its whole sign-off run but
-for `record`, whose figures are still P12's. The block of run T10, built on
-P15 with the base flow and an ECO that routed only the 77 nets it touched,
-passes sign-off timing (slack, clocks, electrical, constraints) and the
-project's flat timing, UPF check and netlist simulations; its whole sign-off
-run, DRC and LVS included, had not ended when this was written. The block's
-mutant figure (25 of 30) stays below the bar. Every miss stands in
-signoff/pending with its figure and cause; runs/T10-partition-p15.rst and
-runs/P15-hold-cell-diodes.rst give the details.
+Release 1.0 is the layout that `make signoff` built as one command from a
+fresh clone of commit 3192e30 with an empty build/ (run R2,
+runs/R2-release-run.rst). The partition `ubp_part` is signed off:
+SIGNOFF PASS, also under the release bars. The block `laredo_ubp` is **not
+signed off**: the testbench catches 25 of its 30 mutants against a bar of
+26, the one row of signoff/pending, which three attempts have not closed.
+Every other check of the block's sign-off passes, and so do the project's
+own checks on the final netlists (netlist simulations, flat timing, UPF,
+IR budget, views, SRAM model, floorplan).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup, slow corner | 8.51 ns, slack >= 0 | partition +0.218 ns (sign-off); block +0.143 ns (sign-off); flat +0.143 ns | P15, T10 |
-| Hold, every corner | slack >= 0 | partition +0.058 ns (fast); block +0.020 ns; flat +0.020 ns (fast) | P15, T10 |
-| Clock insertion, port to every sink | <= 5.1 ns (plan 4.6) | 3.699 ns slow, 1.586 ns fast (flat) | P15 + T10 |
-| Spread of all sinks | <= 0.8 ns (aim 0.7) | 0.432 ns slow, 0.206 ns fast (flat); 0.802 ns in T8 | P15 + T10 |
-| SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.267 ns (flat) | P15 + T10 |
-| Throughput, sustained workload | >= 80% of peak | 99.13% | bench `test=workload` |
-| Static IR drop at 1.25 times the peak power, both levels added | <= 2% | VDD 0.327%, VDD_BP 0.376%, VSS 0.448% (`make ir-budget`) | P12 + T8, run IR1 |
-| Partition cells | about 18,000 | 18,308 synthesized (17,202 without buffers and ties); 24,932 placed without fill, taps and diodes | P12, P15 |
-| Top cells | about 14,000 | 16,273 synthesized with 4 SRAMs and 4 partitions; 26,263 placed without fill, taps and diodes | T10 |
-| Placed cells, block | about 86,000 | 125,991 (4 x 24,932 + 26,263; miss), without fill, taps and 2,572 antenna diodes | P15 + T10 |
-| Outline | 1.5:1, partitions 2 x 2, channels <= 30 um | 3,776.88 x 2,517.48 um (1.500:1), 30 um channels; partition 1,873.44 x 1,020.60 um | T10, P15 |
-| Partition utilization | 53% (the floorplan check allows 2 points) | 54.8% routed | P15 |
-| Coverage | 90% lines and branches | block 99.22% / 98.82%, partition 99.64% / 99.11% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | block 25/30 (miss) and 17/20, partition 26/30 and 19/20 | `signoff run --only bench,mutants` |
-| Scan shift, 11 chains | every chain its length | pass | `make sims` on P15 + T10 |
-| Four-state reset, array off, memory BIST | pass on the final netlist | pass, pass, pass | `make sims` on P15 + T10 |
-| UPF against the final netlist | every partition output clamped, domains and supplies as built | pass (failed on T8: two VDD buffers ahead of u_part2's scan output clamps) | `make upf-check` on T10 |
-| `signoff run` at both levels | SIGNOFF PASS | partition OPEN (mutants, P12; P15 fails only record); block OPEN (capacitance, mutants, levels, T8); T10 timing group passes | P12, P15, T8, T10 |
+| Target | Limit | Measured in run R2 |
+|---|---|---|
+| Core clock, setup, slow corner | 8.51 ns, slack >= 0 | partition +0.258 ns, block +0.559 ns (sign-off); flat +0.285 ns |
+| Hold, every corner | slack >= 0 | partition +0.005 ns, block +0.076 ns (sign-off, fast); flat +0.007 ns (fast) |
+| Clock insertion, port to every sink | <= 5.1 ns (plan 4.6) | 3.772 ns slow, 1.609 ns fast (flat) |
+| Spread of all sinks | <= 0.8 ns (aim 0.7) | 0.526 ns slow, 0.241 ns fast (flat) |
+| SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.276 ns slow (flat) |
+| Throughput, sustained workload | >= 80% of peak | 99.13% |
+| Static IR drop at 1.25 times the peak power, both levels added | <= 2% | VDD 0.489%, VDD_BP 0.453%, VSS 0.559% (`make ir-budget`) |
+| Partition cells | about 18,000 | 18,308 synthesized (17,204 without ABC buffers); 24,978 placed without fill and 455 diodes |
+| Top cells | about 14,000 | 16,186 synthesized; 26,204 placed without fill and 774 diodes |
+| Placed cells, block | about 86,000 | 126,116 (4 x 24,978 + 26,204; miss), without fill and 2,594 antenna diodes; sign-off's own `all_levels_cells` reads 83,883 |
+| Outline | 1.5:1, partitions 2 x 2, channels <= 30 um | 3,776.88 x 2,517.48 um (1.500:1, 9.508 mm2, goal 9.7), 30 um channels; partition 1,873.44 x 1,020.60 um (1.912 mm2, goal 1.95) |
+| Partition utilization | 53% (the floorplan check allows 2 points) | 51.7% placed, 55.0% routed |
+| Supply taps | five TopMetal2 taps a rail on the north edge | 15 taps, each reachable from the edge (`check supply_taps`) |
+| Coverage | 90% lines and branches | block 99.22% / 98.82%, partition 99.64% / 99.11% |
+| Mutants | 85% of 30, 70% of 20 in control | block 25/30 (miss) and 17/20, partition 26/30 and 19/20 |
+| Scan shift, 11 chains | every chain its length | pass |
+| Four-state reset, array off, memory BIST | pass on the final netlist | pass, pass (runs/R2-isolation.rst), pass (runs/R2-bist.rst) |
+| UPF against the final netlist | every partition output clamped, domains and supplies as built | pass, 172 of 172 outputs clamped |
+| `signoff run` at both levels | SIGNOFF PASS | partition SIGNOFF PASS; block SIGNOFF FAIL in R2's run (failed: levels, on a stale pending row, since removed; open: mutants) and SIGNOFF FAIL under the release bars (failed: mutants alone) |
+
+Every figure comes from R2's sign-off runs (build/signoff) or from the make
+targets named in runs/R2-release-run.rst on R2's final netlists.
+
+## Release 1.0
+
+Version 1.0 is the layout of run R2, built by `make signoff` from commit
+3192e30. The release bars (`signoff run --release`) were applied to that
+layout from commit e3ef381, whose build inputs equal 3192e30's; it adds the
+floorplan check `supply_taps`, removes the pending rows that R2 settled and
+holds the records of runs R1 and R2. Their verdicts, as they came:
+
+    SIGNOFF PASS ubp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL laredo_ubp (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+R2's own runs, with `--record`, gave `SIGNOFF PASS ubp_part` and `SIGNOFF
+FAIL laredo_ubp (not signed off): 28 passed; failed: levels; open: mutants`.
+The level check failed there only because signoff/pending still listed it
+after the partition had passed. runs/R1-closure-run.rst and
+runs/R2-release-run.rst give the details.
+
+Delivered, for both levels: GDS, LEF, Liberty at the slow, typical and
+fast corners, the final netlists, SPEF at each corner and the SDC of each
+mode (section "Hand-off views"), the UPF (upf/laredo_ubp.upf, checked
+against the final netlist), the IR maps of VDD and VDD_BP at both levels
+(runs/ir_*.png), the isolation and BIST results (runs/R2-isolation.rst,
+runs/R2-bist.rst) and the integration notes (doc/integration.rst). The
+views are built by make and are not committed.
+
+Open in this release:
+
+- The block's mutant figure, 25 of 30 against a bar of 26, after three
+  attempts (signoff/pending gives each survivor and why no run within the
+  interface chapter's rules fails on it). The block is therefore not
+  signed off.
+- Hold at the fast corner is met with almost no margin: +0.007 ns flat and
+  +0.005 ns in the partition's own sign-off, both at SRAM write-data inputs.
+- 126,116 placed cells against the specification's about 86,000.
+- The block's LEF carries no antenna figures for its pins, and no
+  chip-level connection to the supply taps or route over the block has
+  been tried.
+- Sign-off treats the kit's SRAM as a black box. A release run that checked
+  inside the partitions by mistake reported Metal1 pin shapes of the SRAM
+  layout off the drawing grid (runs/R2-release-run.rst); this was not
+  traced.
 
 ## Using the repository
 
@@ -55,7 +98,7 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition flow through placement with its checks and
 early sign-off, the floorplan check (including a doctored case that must
 fail), and the top's synthesis on the placed partition's abstract with early
-sign-off. A fresh clone ran it in 13 minutes 25 seconds.
+sign-off. A fresh clone ran it in 16 minutes 40 seconds.
 
     make signoff
 
@@ -64,9 +107,11 @@ rebuilds both levels from the checkout to GDS and their hand-off views, runs
 block, both with `--record`, and then the project's own checks on the final
 netlists (`SIGNOFF_SCRIPTS` in the Makefile: netlist simulations, flat
 timing, UPF, IR budget and maps, view read-back, SRAM model, routed
-floorplan checks). It stays out of CI. It has not yet run as one command.
-By the stage times of runs P15 and T9 it takes about four hours, half of it
-the block's DRC. Other targets:
+floorplan checks). It stays out of CI. Run R2 took about four hours on 15
+cores, of which about two and a half were one file of the kit's extra DRC
+rules in the block's sign-off. `make part-signoff-release` and `make
+top-signoff-release` then apply the release bars to the same layouts; each
+must start after its level's recorded run. Other targets:
 
 | Target | What it does |
 |---|---|

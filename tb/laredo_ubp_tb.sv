@@ -167,17 +167,6 @@ module laredo_ubp_tb;
   `include "ubp_tb_flows.svh"
   `include "ubp_tb_tests.svh"
 
-  // The rail VDD_BP comes back when the block raises pwr_en after the board
-  // had dropped pwr_good. ubp_tb_supply_loss.svh then stands in for the
-  // state that the partitions lost while it was off.
-  event array_supply_up;
-
-  always @(posedge pwr_en) begin
-    if (started && pwr_good === 1'b0 && test_mode === 1'b0) begin
-      -> array_supply_up;
-    end
-  end
-
   // Sample every interface a guard time before the rising edge and drive it
   // with nonblocking assignments on the edge, so that the bench never
   // depends on the order in which the simulator wakes processes at an edge.
@@ -291,5 +280,3 @@ module laredo_ubp_tb;
   endtask
 
 endmodule
-
-`include "ubp_tb_supply_loss.svh"

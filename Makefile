@@ -146,7 +146,8 @@ ci-top: part-abstract top-check-floorplan-bad
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_SCRIPTS = sims flat-timing flat-timing-bad upf-check upf-check-bad ir-budget ir-budget-bad ir-maps \
-  views-check views-check-bad views-compare sram-model-check sram-model-check-bad part-check-route top-check-route
+  views-check views-check-bad views-compare sram-model-check sram-model-check-bad sram-read-load sram-read-load-bad \
+  part-check-route top-check-route
 signoff:
 	mkdir -p build/signoff
 	failed=""; \

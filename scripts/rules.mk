@@ -70,3 +70,20 @@ flat-timing-bad: flat-export
 	grep -q "^check func/slow insertion: FAIL" $(FLAT_BAD_DIR)/flat_timing.log || { echo "insertion did not fail"; exit 1; }
 	grep "^check func/slow insertion:" $(FLAT_BAD_DIR)/flat_timing.log
 	echo "flat timing fails on $(FLAT_BAD_DIR)/top_bad.spef as expected"
+
+# Every SRAM read-data net of the top within 80% of the macro's 64 fF on the
+# routed base, before the ECO, on the sign-off extraction that the ECO reads
+# (the netlist of that extraction names the antenna diodes). The bad case
+# lowers the limit to 16 fF, under the worst net of the runs so far.
+RDLOAD_ENV = RDLOAD_NETLIST=$(TOP_ECO_SPEF)/layout/final.v RDLOAD_SPEF=$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
+  RDLOAD_PART_LIB=$(PART_RESULTS)/ubp_part_slow.lib
+.PHONY: sram-read-load sram-read-load-bad
+sram-read-load: sram-libs
+	$(RDLOAD_ENV) sta -no_init -exit scripts/sram_read_load.tcl 2>&1 | grep -v '^Warning' | tail -20; exit $${PIPESTATUS[0]}
+
+sram-read-load-bad: sram-libs
+	set -o pipefail; $(RDLOAD_ENV) RDLOAD_LIMIT_FF=16 sta -no_init -exit scripts/sram_read_load.tcl 2>&1 | grep -v '^Warning' | tail -20 \
+	  | tee build/sram_read_load_bad.log; \
+	  if ! grep -Eq '^sram read load: FAIL, [0-9]+ A_DOUT pins, [1-9][0-9]* over' build/sram_read_load_bad.log; then \
+	    echo "sram-read-load-bad: the check did not fail on a pin over a 16 fF limit"; exit 1; fi; \
+	  echo "sram-read-load-bad: the check failed on a 16 fF limit, as it must"

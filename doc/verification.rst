@@ -695,6 +695,17 @@ every run:
   adds 189 cycles (18,939 against the bound of 19,250).
 * Extra SRAM reads, and the array reset left released through a power-down
   of an idle array, since the bench cannot remove the partition's supply.
+  A stand-in was tried (commit 5efc326, reverted in 60bcff9): a module
+  bound into ``ubp_part`` from the bench forced eight of the partition's
+  control flops (pass active, weight slots, queued broadcast words, a drain
+  under way, busy and done) whenever ``pwr_en`` rose after ``pwr_good`` had
+  fallen, until the partition's first clock edge. All twelve runs passed on
+  the RTL with unchanged figures, and a copy of the sequencer that keeps the
+  array reset released in the clamp stage failed ``test=power`` (result
+  beats with no pass expected). Sign-off's design check rejected it
+  (``bench/inside``: the bench may not reach inside the design), and its
+  mutant runs flatten the partitions into the mutated netlist, so the bind
+  found no ``ubp_part`` there and the mutant survived that run as well.
 
 Beyond these, the bench leaves the following out:
 

@@ -5,7 +5,8 @@ Integration
 hardened partitions ``ubp_part`` on the switched rail VDD_BP, four SRAM
 macros and the top logic on VDD, and it is delivered as GDS, LEF, Liberty,
 netlist, parasitics, constraints and UPF. The layout of record is release
-1.0, built by ``make signoff`` as one command in run R2. The partition is
+1.0, built by ``make signoff`` as one command in run R2 and built again,
+equal at every stage, by run R3, the closure run of record. The partition is
 signed off. The block is not, because the testbench catches 25 of 30 of
 its mutants against a bar of 26 (section "Open items"). Every other
 sign-off check and every project check passes on it. Section "Figures"
@@ -642,7 +643,8 @@ fast corner than flat timing (row F10), which is the figure to trust.
 Figures
 -------
 
-Every figure below was measured on release 1.0 (run R2). ``flat`` is
+Every figure below was measured on release 1.0 (run R2); run R3 gave the
+same figures on the same layout. ``flat`` is
 ``make flat-timing`` on the final netlists and parasitics of both levels,
 ``sims`` is ``make sims`` on the same netlists, and the others are the
 level's ``signoff run`` (build/signoff/ubp_part and laredo_ubp).
@@ -789,7 +791,7 @@ this chapter was written:
      - State
    * - Block mutants
      - The testbench catches 25 of 30 mutants of the block (83%) against a
-       bar of 85% (26 of 30), after three attempts. ``signoff/pending``
+       bar of 85% (26 of 30), after four attempts. ``signoff/pending``
        gives for each of the five survivors why no run within the
        interface chapter's rules can fail on it. The block therefore ends
        SIGNOFF OPEN, and FAIL under the release bars. The partition

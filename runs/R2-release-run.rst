@@ -55,10 +55,11 @@ started while that clone's partition release run was still going. It found
 no passed partition run for the partitions' GDS under its paths, so it
 checked inside them, and its DRC reported 16,384 Metal1 pin off-grid
 markers (``metal1_pin_Offgrid``, the first at (3,716.689, 2,355.96) um,
-inside ``u_part3.u_trace1``'s SRAM). It was stopped. Every counted run
+inside ``u_part3.u_voxel1``'s SRAM; this record first named ``u_trace1``, and
+runs/R3-closure-run.rst traces the markers). It was stopped. Every counted run
 treats the kit's SRAM as a black box, so the off-grid pins of the kit's
-SRAM layout, if they are real, are not judged by sign-off. They were not
-traced further.
+SRAM layout are not judged by sign-off. runs/R3-closure-run.rst traces
+them to the kit's own layout.
 
 The block's figures, from its sign-off run::
 

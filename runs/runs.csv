@@ -35,3 +35,5 @@ R1,ubp_part,routed (make signoff from a fresh clone),func,0.258,0,0.005,0,0,55.0
 R1,laredo_ubp,routed and incremental ECO (make signoff),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R1-closure-run.rst
 R2,ubp_part,routed (make signoff; equal to R1),func,0.258,0,0.005,0,0,55.0,440738,R2-release-run.rst
 R2,laredo_ubp,routed and incremental ECO (make signoff; tap stubs),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R2-release-run.rst
+R3,ubp_part,routed (make signoff of record; equal to R2),func,0.258,0,0.005,0,0,55.0,440738,R3-closure-run.rst
+R3,laredo_ubp,routed and incremental ECO (make signoff of record; equal to R2),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R3-closure-run.rst

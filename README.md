@@ -9,30 +9,32 @@ the finished bricks out on a 32-bit AXI4-Stream. Detector positions and brick
 weights are written over AHB-Lite. The block `laredo_ubp` (on VDD) holds the
 partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
-![Routed block, run R2](runs/top_route.png)
+![Routed block, runs R2 and R3](runs/top_route.png)
 
-Release 1.0 is the layout that `make signoff` built as one command from a
-fresh clone of commit 3192e30 with an empty build/ (run R2,
-runs/R2-release-run.rst). The partition `ubp_part` is signed off:
-SIGNOFF PASS, also under the release bars. The block `laredo_ubp` is **not
-signed off**: the testbench catches 25 of its 30 mutants against a bar of
-26, the one row of signoff/pending, which three attempts have not closed.
-Every other check of the block's sign-off passes, and so do the project's
-own checks on the final netlists (netlist simulations, flat timing, UPF,
-IR budget, views, SRAM model, floorplan).
+The closure run of record is run R3 (runs/R3-closure-run.rst): `make
+signoff` as one command from a fresh clone of commit 0d3844f with build/
+linked to a new, empty folder, at fixed thread counts. It built the layout
+of release 1.0 (run R2, commit 3192e30) again, equal at every stage. The
+partition `ubp_part` is signed off: SIGNOFF PASS, also under the release
+bars. The block `laredo_ubp` is **not signed off**: SIGNOFF OPEN on one row,
+its mutant figure, 25 of 30 against a bar of 26, which four attempts have
+not closed (signoff/pending). Every other check of the block's sign-off
+passes, and so do the project's own checks on the final netlists (netlist
+simulations, flat timing, UPF, IR budget, views, SRAM model, floorplan).
 
-| Target | Limit | Measured in run R2 |
+| Target | Limit | Measured in run R3 (equal to R2) |
 |---|---|---|
 | Core clock, setup, slow corner | 8.51 ns, slack >= 0 | partition +0.258 ns, block +0.559 ns (sign-off); flat +0.285 ns |
 | Hold, every corner | slack >= 0 | partition +0.005 ns, block +0.076 ns (sign-off, fast); flat +0.007 ns (fast) |
 | Clock insertion, port to every sink | <= 5.1 ns (plan 4.6) | 3.772 ns slow, 1.609 ns fast (flat) |
 | Spread of all sinks | <= 0.8 ns (aim 0.7) | 0.526 ns slow, 0.241 ns fast (flat) |
 | SRAM clock pin to its capture flops | <= 0.3 ns (plan) | 0.276 ns slow (flat) |
+| Top SRAM read-data load before the ECO | <= 80% of 64 fF | 13.4 fF worst of 256 (20.9%; `make sram-read-load`, run on R3's build from a later commit) |
 | Throughput, sustained workload | >= 80% of peak | 99.13% |
 | Static IR drop at 1.25 times the peak power, both levels added | <= 2% | VDD 0.489%, VDD_BP 0.453%, VSS 0.559% (`make ir-budget`) |
 | Partition cells | about 18,000 | 18,308 synthesized (17,204 without ABC buffers); 24,978 placed without fill and 455 diodes |
 | Top cells | about 14,000 | 16,186 synthesized; 26,204 placed without fill and 774 diodes |
-| Placed cells, block | about 86,000 | 126,116 (4 x 24,978 + 26,204; miss), without fill and 2,594 antenna diodes; sign-off's own `all_levels_cells` reads 83,883 |
+| Placed cells, block | about 86,000 | 126,116 (4 x 24,978 + 26,204; miss), without fill and 2,594 antenna diodes (census of R2's databases, which equal R3's); sign-off's own `all_levels_cells` reads 83,883 |
 | Outline | 1.5:1, partitions 2 x 2, channels <= 30 um | 3,776.88 x 2,517.48 um (1.500:1, 9.508 mm2, goal 9.7), 30 um channels; partition 1,873.44 x 1,020.60 um (1.912 mm2, goal 1.95) |
 | Partition utilization | 53% (the floorplan check allows 2 points) | 51.7% placed, 55.0% routed |
 | Supply taps | five TopMetal2 taps a rail on the north edge | 15 taps, each reachable from the edge (`check supply_taps`) |
@@ -41,10 +43,12 @@ IR budget, views, SRAM model, floorplan).
 | Scan shift, 11 chains | every chain its length | pass |
 | Four-state reset, array off, memory BIST | pass on the final netlist | pass, pass (runs/R2-isolation.rst), pass (runs/R2-bist.rst) |
 | UPF against the final netlist | every partition output clamped, domains and supplies as built | pass, 172 of 172 outputs clamped |
-| `signoff run` at both levels | SIGNOFF PASS | partition SIGNOFF PASS; block SIGNOFF FAIL in R2's run (failed: levels, on a stale pending row, since removed; open: mutants) and SIGNOFF FAIL under the release bars (failed: mutants alone) |
+| `signoff run` at both levels | SIGNOFF PASS | partition SIGNOFF PASS; block SIGNOFF OPEN in R3 (29 passed; open: mutants). R2's release bars: partition PASS, block FAIL on mutants alone |
 
-Every figure comes from R2's sign-off runs (build/signoff) or from the make
-targets named in runs/R2-release-run.rst on R2's final netlists.
+Every figure comes from R3's sign-off runs (build/signoff) or from the make
+targets that R3's `make signoff` ran on its final netlists, named in
+runs/R3-closure-run.rst; R2's runs gave the same figures. The isolation and
+BIST records are R2's, on the same netlists.
 
 ## Release 1.0
 
@@ -61,7 +65,9 @@ R2's own runs, with `--record`, gave `SIGNOFF PASS ubp_part` and `SIGNOFF
 FAIL laredo_ubp (not signed off): 28 passed; failed: levels; open: mutants`.
 The level check failed there only because signoff/pending still listed it
 after the partition had passed. runs/R1-closure-run.rst and
-runs/R2-release-run.rst give the details.
+runs/R2-release-run.rst give the details. Run R3 (commit 0d3844f, without
+the stale row) then gave `SIGNOFF PASS ubp_part` and `SIGNOFF OPEN
+laredo_ubp (not signed off): 29 passed; open: mutants` on the same layout.
 
 Delivered, for both levels: GDS, LEF, Liberty at the slow, typical and
 fast corners, the final netlists, SPEF at each corner and the SDC of each
@@ -73,10 +79,11 @@ views are built by make and are not committed.
 
 Open in this release:
 
-- The block's mutant figure, 25 of 30 against a bar of 26, after three
+- The block's mutant figure, 25 of 30 against a bar of 26, after four
   attempts (signoff/pending gives each survivor and why no run within the
-  interface chapter's rules fails on it). The block is therefore not
-  signed off.
+  interface chapter's rules fails on it; the fourth, a bench stand-in for
+  the partitions' lost state, is one that sign-off's design check
+  rejects). The block is therefore not signed off.
 - Hold at the fast corner is met with almost no margin: +0.007 ns flat and
   +0.005 ns in the partition's own sign-off, both at SRAM write-data inputs.
 - 126,116 placed cells against the specification's about 86,000.
@@ -84,9 +91,11 @@ Open in this release:
   chip-level connection to the supply taps or route over the block has
   been tried.
 - Sign-off treats the kit's SRAM as a black box. A release run that checked
-  inside the partitions by mistake reported Metal1 pin shapes of the SRAM
-  layout off the drawing grid (runs/R2-release-run.rst); this was not
-  traced.
+  inside the partitions by mistake reported 16,384 Metal1 pin markers off
+  the drawing grid. They are the 256 pin boxes of the kit's bit-line driver
+  cell in each of the partitions' 16 SRAMs, whose edges lie at odd
+  nanometres in the kit's own layout (`scripts/sram_pin_grid.py`,
+  runs/R3-closure-run.rst).
 
 ## Using the repository
 
@@ -107,10 +116,10 @@ rebuilds both levels from the checkout to GDS and their hand-off views, runs
 block, both with `--record`, and then the project's own checks on the final
 netlists (`SIGNOFF_SCRIPTS` in the Makefile: netlist simulations, flat
 timing, UPF, IR budget and maps, view read-back, SRAM model, routed
-floorplan checks). It stays out of CI. Run R2 took about four hours on 15
-cores, of which about two and a half were one file of the kit's extra DRC
-rules in the block's sign-off. `make part-signoff-release` and `make
-top-signoff-release` then apply the release bars to the same layouts; each
+floorplan checks, SRAM read-data loads). It stays out of CI. Run R2 took
+about four hours on 15 cores, of which about two and a half were one file
+of the kit's extra DRC rules in the block's sign-off; run R3 took 3 hours
+15 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
 must start after its level's recorded run. Other targets:
 
 | Target | What it does |
@@ -127,6 +136,7 @@ must start after its level's recorded run. Other targets:
 | `make upf-check`, `make upf-check-bad` | The UPF against the final block netlist and database, and a UPF with one clamp left out |
 | `make ir-budget`, `make ir-budget-bad`, `make ir-maps` | Both levels' static drop scaled to 1.25 times the peak power and added, a doctored case, and the maps in runs/ |
 | `make views-check`, `make views-check-bad`, `make views-compare` | Every hand-off view read back by the tool that uses it, three broken views, and the partition's Liberty against flat timing at its ports |
+| `make sram-read-load`, `make sram-read-load-bad` | Every SRAM read-data net of the top within 80% of its limit on the sign-off extraction of the routed base (before the ECO), and a lowered limit that must fail |
 | `make sram-model-check`, `make sram-model-check-bad` | The project's SRAM model against the kit's on random traffic, and a planted difference |
 | `python3 scripts/gen_cases.py` | Regenerates the testbench's expected data in tests/cases |
 

@@ -212,6 +212,48 @@ def parse_pairs(entries, option):
     return pairs
 
 
+# Block inputs that the block does not read (the sign-off configuration's
+# [[allow]] unread_input), which reach neither a gate nor a diffusion.
+UNREAD_INPUTS = {"htrans[0]"}
+
+
+def lef_antenna_faults(path):
+    """Each input pin of the block's LEF carries ANTENNAGATEAREA and each
+    output pin ANTENNADIFFAREA (scripts/lef_antenna.py writes them)."""
+    faults = []
+    pins = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "PIN":
+                current = words[1].replace("\\", "")
+                pins[current] = {"direction": None, "use": None, "gate": False, "diff": False}
+            elif current is not None and words[:1] == ["DIRECTION"] and len(words) >= 2:
+                pins[current]["direction"] = words[1]
+            elif current is not None and words[:1] == ["USE"] and len(words) >= 2:
+                pins[current]["use"] = words[1]
+            elif current is not None and words[:1] == ["ANTENNAGATEAREA"]:
+                pins[current]["gate"] = True
+            elif current is not None and words[:1] == ["ANTENNADIFFAREA"]:
+                pins[current]["diff"] = True
+            elif current is not None and words == ["END", current]:
+                current = None
+    signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    no_gate = sorted(name for name, pin in signal.items()
+                     if pin["direction"] == "INPUT" and not pin["gate"] and name not in UNREAD_INPUTS)
+    no_diff = sorted(name for name, pin in signal.items() if pin["direction"] == "OUTPUT" and not pin["diff"])
+    if not signal:
+        faults.append("no signal pin found")
+    if no_gate:
+        faults.append(f"{len(no_gate)} inputs without ANTENNAGATEAREA, such as {no_gate[0]}")
+    if no_diff:
+        faults.append(f"{len(no_diff)} outputs without ANTENNADIFFAREA, such as {no_diff[0]}")
+    text = (f"{len(signal)} signal pins, {sum(pin['gate'] for pin in signal.values())} with ANTENNAGATEAREA, "
+            f"{sum(pin['diff'] for pin in signal.values())} with ANTENNADIFFAREA")
+    return faults, text
+
+
 def read_views(args):
     level = LEVELS[args.level]
     folder = args.dir or level["dir"]
@@ -289,6 +331,10 @@ def read_views(args):
             text = (f"macro {name} ({kind}) {width} x {height} um, {signal} signal and {supply} supply pins, "
                     f"{obstructions} obstruction shapes" if len(macros) == 1 and len(macros[0]) == 7 else "no macro read")
             checks.report("lef", not faults, text + (f"; {'; '.join(faults)}; log {log_path}" if faults else ""))
+            if args.level == "top":
+                antenna_faults, antenna_text = lef_antenna_faults(lef)
+                checks.report("lef antenna", not antenna_faults,
+                              antenna_text + (f"; {'; '.join(antenna_faults)}" if antenna_faults else ""))
 
     # GDS in KLayout
     if "gds" in steps:

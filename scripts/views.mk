@@ -19,7 +19,8 @@ views-check: sram-libs
 	exit $$status
 
 # Show that the check fails on a truncated LEF, on a Liberty view without
-# the pin bc_valid and on a missing netlist.
+# the pin bc_valid, on a missing netlist and on the block's LEF without its
+# antenna figures.
 VIEWS_BAD = $(VIEWS_DIR)/bad
 views-check-bad: sram-libs
 	@test -n "$(VIEWS_PYTHON)" || { echo "views check: PYTHON_EXE is not set"; exit 1; }
@@ -44,7 +45,13 @@ views-check-bad: sram-libs
 	  --out $(VIEWS_BAD)/netlist > $(VIEWS_BAD)/netlist.log 2>&1
 	grep "^check part files: FAIL" $(VIEWS_BAD)/netlist.log
 	grep -q "^check part sdc func: FAIL .*cannot run" $(VIEWS_BAD)/netlist.log
-	echo "views check fails on the truncated LEF, the Liberty view without bc_valid and the missing netlist, as expected"
+	grep -v 'ANTENNA' $(TOP_RESULTS)/laredo_ubp.lef > $(VIEWS_BAD)/laredo_ubp.lef
+	grep -q 'ANTENNAGATEAREA' $(TOP_RESULTS)/laredo_ubp.lef
+	! $(VIEWS_PYTHON) scripts/check_views.py read top --lef $(VIEWS_BAD)/laredo_ubp.lef --part-dir $(PART_RESULTS) --steps lef \
+	  --out $(VIEWS_BAD)/antenna > $(VIEWS_BAD)/antenna.log 2>&1
+	grep -q "^check top lef: PASS" $(VIEWS_BAD)/antenna.log
+	grep "^check top lef antenna: FAIL" $(VIEWS_BAD)/antenna.log
+	echo "views check fails on the truncated LEF, the Liberty view without bc_valid, the missing netlist and the block LEF without antenna figures, as expected"
 
 # Partition ports timed on the Liberty view inside the top against the same
 # ports timed flat, with and without the derates of the mode.

@@ -63,7 +63,8 @@ top-eco: top-eco-spef
 
 # Hand-off views: the sign-off extraction of the final layout as one SPEF a
 # corner, then LEF and one Liberty view a corner, each corner in its own
-# session, beside the flow's final netlist, SDC and GDS.
+# session, beside the flow's final netlist, SDC and GDS. The LEF then gets
+# the antenna figures of each pin (scripts/lef_antenna.py).
 TOP_VIEWS_SPEF = build/signoff/laredo_ubp.views_spef
 top-views: top-eco
 	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) --only parasitics --out $(TOP_VIEWS_SPEF)
@@ -73,6 +74,7 @@ top-views: top-eco
 	for corner in slow fast typ; do \
 	  TOP_RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_VIEWS) VIEW_CORNER=$$corner VIEW_SESSION=1 $(TOP_OPENROAD) flow/laredo_ubp/views.tcl || exit 1; \
 	done
+	openroad -no_init -python -exit scripts/lef_antenna.py $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/laredo_ubp.lef
 	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_RESULTS)/laredo_ubp.v $(TOP_OPENROAD) flow/common/handoff_netlist.tcl
 	ls -l $(TOP_RESULTS)/laredo_ubp.{lef,v} $(TOP_RESULTS)/laredo_ubp_*.lib $(TOP_RESULTS)/laredo_ubp_*.spef $(TOP_RESULTS)/6_final.{sdc,gds}
 

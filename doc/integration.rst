@@ -159,10 +159,16 @@ own TopMetal1 is limited to its straps. Chip wires there must keep the
 TopMetal1 spacing to the block's straps. No chip route over the block has
 been tried.
 
-The abstract carries no antenna figures for its pins (no
-``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``), so an antenna check of the chip
-on this abstract cannot judge a wire that ends on a block pin. Check those
-wires on the merged GDS.
+From the commit after run R3 on, ``make top-views`` gives each signal pin
+of the abstract the antenna figures of what its net reaches inside the
+block (``scripts/lef_antenna.py``): ``ANTENNAGATEAREA`` (with ``ANTENNAMODEL
+OXIDE1``) for the gates, ``ANTENNADIFFAREA`` for the drivers' and antenna
+diodes' diffusion. On R3's block, 140 of the 141 inputs carry a gate area
+(``htrans[0]``, unread, reaches nothing), every one of the 82 outputs a
+diffusion area, and 155 pins in all a diffusion area. The metal inside the
+block (``ANTENNAPARTIALMETALAREA``) is not given, so a chip-level check on
+the abstract counts only the chip's own metal; the merged GDS remains the
+full check. The LEF that run R3 itself wrote had no antenna figures.
 
 Supplies
 --------
@@ -802,8 +808,9 @@ this chapter was written:
        The target is met, with almost no margin for a different
        extraction or a chip-level clock that arrives early.
    * - Antenna data
-     - The block's LEF has no antenna figures for its pins (section
-       "Abstract and obstructions"). The stricter antenna probe of the
+     - The block's LEF now gives each pin's gate and diffusion area, but not
+       the metal inside the block (section "Abstract and obstructions"). The
+       stricter antenna probe of the
        block's GDS lists one net with a ratio of 200.7 against 200, which
        the sign-off tool's notes allow.
    * - Cell count

@@ -147,3 +147,26 @@ gave ``FAIL design ... fail bench/inside: 1 places where the bench reaches
 inside the design: tb/ubp_tb_supply_loss.svh:56 bind ubp_part``, and its
 mutant runs, which flatten the partitions into the mutated netlist, kept
 the mutant alive (25 of 30 again). Commit 60bcff9 reverted it.
+
+Antenna figures in the block's LEF
+----------------------------------
+
+Commit 09e9731 makes ``make top-views`` add each signal pin's antenna
+figures to ``laredo_ubp.lef`` and ``make views-check`` require them. It was
+applied to R3's block by running its last step,
+``openroad -no_init -python -exit scripts/lef_antenna.py`` on R3's
+``6_final.odb`` and LEF, and then ``make views-check views-check-bad`` in
+R3's checkout at that commit::
+
+   lef antenna: 223 signal pins, 140 with ANTENNAGATEAREA, 155 with ANTENNADIFFAREA, written to build/flow_top/results/ihp-sg13g2/laredo_ubp/eco/laredo_ubp.lef; with neither: htrans[0]
+   check top lef antenna: PASS 223 signal pins, 140 with ANTENNAGATEAREA, 155 with ANTENNADIFFAREA
+   VIEWS CHECK part PASS
+   VIEWS CHECK top PASS
+   views check fails on the truncated LEF, the Liberty view without bc_valid, the missing netlist and the block LEF without antenna figures, as expected
+
+On the LEF as R3 wrote it, the new check reads ``FAIL 223 signal pins, 0
+with ANTENNAGATEAREA, 0 with ANTENNADIFFAREA; 140 inputs without
+ANTENNAGATEAREA, such as clk; 82 outputs without ANTENNADIFFAREA, such as
+hrdata[0]``. The partition's LEF, which the top's flow and sign-off read,
+is unchanged, so sign-off's antenna check still notes that it cannot judge
+the partitions' inputs for want of ANTENNAGATEAREA.

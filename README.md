@@ -87,9 +87,11 @@ Open in this release:
 - Hold at the fast corner is met with almost no margin: +0.007 ns flat and
   +0.005 ns in the partition's own sign-off, both at SRAM write-data inputs.
 - 126,116 placed cells against the specification's about 86,000.
-- The block's LEF carries no antenna figures for its pins, and no
-  chip-level connection to the supply taps or route over the block has
-  been tried.
+- The block's LEF as run R3 wrote it carries no antenna figures. From the
+  commit after R3, `make top-views` adds each pin's gate and diffusion
+  area (`scripts/lef_antenna.py`, checked by `make views-check`), though not
+  the metal inside the block. No chip-level connection to the supply taps
+  or route over the block has been tried.
 - Sign-off treats the kit's SRAM as a black box. A release run that checked
   inside the partitions by mistake reported 16,384 Metal1 pin markers off
   the drawing grid. They are the 256 pin boxes of the kit's bit-line driver

@@ -170,3 +170,19 @@ ANTENNAGATEAREA, such as clk; 82 outputs without ANTENNADIFFAREA, such as
 hrdata[0]``. The partition's LEF, which the top's flow and sign-off read,
 is unchanged, so sign-off's antenna check still notes that it cannot judge
 the partitions' inputs for want of ANTENNAGATEAREA.
+
+Release bars
+------------
+
+After R3's recorded runs, ``make part-signoff-release RELEASE_JOBS=6`` and
+``make top-signoff-release RELEASE_JOBS=8`` ran side by side in R3's
+checkout at commit 1b49bc6 (no build input of the layout changed since
+0d3844f) on R3's layout. The tool's lines::
+
+   SIGNOFF PASS ubp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 866 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL laredo_ubp (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+Under the release bars an open row fails, so the block fails on its mutant
+figure alone, as R2's release run did.

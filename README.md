@@ -67,7 +67,9 @@ The level check failed there only because signoff/pending still listed it
 after the partition had passed. runs/R1-closure-run.rst and
 runs/R2-release-run.rst give the details. Run R3 (commit 0d3844f, without
 the stale row) then gave `SIGNOFF PASS ubp_part` and `SIGNOFF OPEN
-laredo_ubp (not signed off): 29 passed; open: mutants` on the same layout.
+laredo_ubp (not signed off): 29 passed; open: mutants` on the same layout,
+and the release bars from commit 1b49bc6 gave the same two verdicts as
+R2's (partition PASS, 30 passed; block FAIL on mutants alone, 30 passed).
 
 Delivered, for both levels: GDS, LEF, Liberty at the slow, typical and
 fast corners, the final netlists, SPEF at each corner and the SDC of each

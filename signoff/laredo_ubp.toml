@@ -1,6 +1,8 @@
 # laredo_ubp sign-off configuration
 include = "signoff/laredo_ubp.limits.toml"
 design = "design.json"
+# The extra DRC rules have run past 10,800 s here, the 3-hour time-out of patience 3
+patience = 5
 
 # The block's layout is the ECO variant of the flow (eco); synthesis and
 # the stages up to routing are in the base variant. A check on an earlier

@@ -192,3 +192,4 @@ part-clean:
 -include upf/rules.mk
 -include scripts/views.mk
 -include tb/sram.mk
+-include scripts/mutant_proof.mk

@@ -1,7 +1,7 @@
 # laredo_ubp sign-off configuration
 include = "signoff/laredo_ubp.limits.toml"
 design = "design.json"
-# The extra DRC rules have run past 10,800 s here, the 3-hour time-out of patience 3
+# Longer time-outs for the kit's extra DRC rules, which took 2 h 35 min in run R1
 patience = 5
 
 # The block's layout is the ECO variant of the flow (eco); synthesis and

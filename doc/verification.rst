@@ -411,6 +411,10 @@ next subsection given to sign-off as the macro's model:
 Both benches passed all twelve runs (9.6 s of simulation at the block level,
 7.9 s at the partition level).
 
+Run M1 repeated the block's check alone (``--only mutants``), with
+``patience`` unset and at 5, and gave the same figures and the same
+survivors.
+
 .. list-table::
    :header-rows: 1
 
@@ -553,7 +557,8 @@ changes only what one macro returns, so it cannot reach any of them.
      - CONFIG case match of ``u_bcast.config_q`` stuck at 1
      - ``config_q`` then counts on in later states, but it is read only in
        CONFIG, and PASS_START clears it before CONFIG is entered again. The
-       mutant is equivalent. The tool's proof did not decide it.
+       mutant is equivalent, which ``make mutant-proof`` proves (below). The
+       tool's own analysis and proof stop on their CPU limits.
    * - ``laredo_ubp``
      - Array reset left released in the CLAMP step of a power-down
      - PWR_OFF is accepted only with the engine idle, so the partitions keep
@@ -569,8 +574,9 @@ changes only what one macro returns, so it cannot reach any of them.
        issues its first operation four cycles after it raises ``bist_en``
        and its last 24 cycles before it drops it, and the trace banks are
        idle whenever BIST starts or ends. The assertion in
-       ``ubp_sram512x64`` sees the change, but mutants are simulated without
-       assertions.
+       ``ubp_sram512x64`` does not see it either, because it fails only on an
+       access in that cycle. Every run passed with the assertion checked
+       (``make mutant-assert``, below).
    * - ``ubp_part``
      - Lost reset of ``u_align_tags``, ``u_bist_collar.fail_q`` and
        ``u_drain.active_q``
@@ -613,6 +619,85 @@ changes only what one macro returns, so it cannot reach any of them.
 The block level stays one mutant short of its bar. Of its five survivors of
 the whole draw, one is equivalent and four change no output under the
 interface chapter's rules, so no test at the ports can catch them.
+
+Stand-in checks
+^^^^^^^^^^^^^^^
+
+Two survivors fall under sign-off's rules for replacing a mutant, and the
+tool settles neither of them (run M1). For the CONFIG match of
+``u_bcast.config_q`` (mutant 8), the set-aside analysis and the proof both
+stop on their CPU limits of 21 s and 20 s. For the second quiet cycle of
+``u_part3.u_trace0`` (mutant 22), the set-aside analysis ends in a
+counterexample at frame 55, so the mutant stays. Raising ``patience`` does
+not change this. The two limits were the same with it unset, at 1, at 5 and
+at 6, and every verdict was the same unset and at 5. You run the project's
+own checks of the two mutants with:
+
+.. code-block:: sh
+
+   make mutant-proof mutant-proof-bad
+   make mutant-assert
+
+``make mutant-proof`` applies mutant 8 to a copy of ``ubp_bcast`` in
+build/, as the equivalent source change (``config_q`` counts on every
+issued word, in every state), builds a miter of the two copies with Yosys
+and proves it with SymbiYosys and ABC's ``pdr``. The proof holds under these
+rules:
+
+* Both copies start with every register at zero, as sign-off's mutant
+  proof does.
+* Every input of ``ubp_bcast`` is free in every cycle, ``rst_n`` included.
+  The asynchronous reset is modelled by ``async2sync``.
+* Every output is compared in every cycle, valid or not.
+* The cone is ``ubp_bcast`` with its FIFO. The rest of the block is the
+  same in both designs and sees ``ubp_bcast`` only through its outputs, so
+  equal outputs give equal block outputs. No partition or SRAM lies in the
+  cone, so none is cut out.
+
+That ``config_q`` is read only in CONFIG is not assumed, because the proof
+shows it. ``make mutant-proof-bad`` also removes the clear of ``config_q``
+at ``start``, on which the equivalence rests, and the proof must then fail.
+
+``make mutant-assert`` builds the bench in Verilator on copies of the RTL
+in build/, with three versions of the wrapper, each changed in
+``u_part3.u_trace0`` alone. Verilator checks the wrapper's assertion
+``assert_no_access_around_bist_enable`` in every build of the RTL, and the
+bench never turns it off. Sign-off's mutant runs use a netlist without
+assertions instead. A version with a BIST access planted in the second
+quiet cycle shows that the assertion is live in this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+     - Result
+     - Time
+   * - ``mutant-proof``
+     - mutant 8
+     - PASS, proved equivalent
+     - 625 s
+   * - ``mutant-proof-bad``
+     - mutant 8 without the clear at ``start``
+     - fails as it must, counterexample at step 9
+     - 11 s
+   * - ``mutant-assert``
+     - RTL as written
+     - all twelve runs pass
+     - 344 s to build
+   * - ``mutant-assert``
+     - BIST access planted
+     - ``test=bist`` fails on the assertion at 4,038 ns
+     - 329 s to build
+   * - ``mutant-assert``
+     - mutant 22
+     - all twelve runs pass, so the target fails
+     - 307 s to build
+
+Mutant 22 is therefore not caught by the assertion. The change reaches the
+macro's enables only when a port issues an access one cycle after an
+``A_BIST_EN`` edge, and no run issues one. The target stays failing and is
+listed in signoff/pending with the block's mutant figure.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -686,8 +771,10 @@ every run:
 * A lost reset on a register that the next write overwrites anyway, such as
   a pipeline valid bit in ``ubp_ingest`` or the output stage of a
   synchronizer whose first stage is reset.
-* A change to the quiet cycles around ``A_BIST_EN``, which only the assertion
-  in ``ubp_sram512x64`` sees, since the macro's model ignores them.
+* A change to the quiet cycles around ``A_BIST_EN``, since the macro's model
+  ignores them. The assertion in ``ubp_sram512x64`` sees such a change only
+  when an access falls into a quiet cycle, and removing the second quiet
+  cycle of ``u_part3.u_trace0`` passed every run with it checked.
 * A change to the trace-bank arbitration that costs a few stall cycles but
   leaves every sum exact. It shows as a lower ``throughput_pct`` or a higher
   ``banks_cycles``, and fails a run only when the case ``banks`` passes its

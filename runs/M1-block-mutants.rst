@@ -169,6 +169,11 @@ runs, and ``make mutant-assert`` stays failing. What the tool's
 counterexample at frame 55 does was not traced, because the tool does not
 write it out.
 
+A third run of the same command on the recorded commit (``--out
+build/signoff/mut_final``, 621 s) read the new pending row and ended
+``OPEN  mutants`` with 25 of 30 again. Its control draw numbered the
+voxel-bank survivor 98 instead of 97, as run R3 had also seen.
+
 What was not done
 -----------------
 

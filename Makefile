@@ -193,3 +193,4 @@ part-clean:
 -include scripts/views.mk
 -include tb/sram.mk
 -include scripts/mutant_proof.mk
+-include scripts/census.mk

@@ -170,6 +170,24 @@ def main():
     design = block.getName()
     print(f"power groups: {design}: {len(rows)} instances in {args.instances}, run verdict {report.get('verdict')}")
 
+    # Take the partition's power from its own table, which must be the run
+    # that sign-off counted, since sign-off's note gives only four digits.
+    ok = True
+    partition = {}
+    if args.part_csv:
+        with open(args.part_csv) as handle:
+            for line in csv.DictReader(handle):
+                if line["level"] != "block":
+                    partition[line["group"]] = {"cells": int(line["cells"]), **{key: float(line[f"{key}_mw"]) for key in PARTS + ["added"]}}
+        if not partition:
+            raise BadInput(f"{args.part_csv} holds no group")
+        if not added:
+            raise BadInput(f"the sign-off run of {design} counted no partition with the power of its own run")
+        part_mw = total_of(summed(partition.values()))
+        for master, power in added.items():
+            ok &= agree(f"{args.part_csv} against each {master} in the run of {design} (4 digits)", part_mw, power)
+            added[master] = part_mw
+
     # class every instance of the table
     clocks = clock_nets(block, args.clock_ports)
     by_class = collections.defaultdict(empty)
@@ -188,8 +206,8 @@ def main():
         kind, reason = classify(inst, clocks)
         for target in (by_class[(kind, reason)], by_group[group_of(kind, reason)]):
             target["cells"] += 1
-            for index, part in enumerate(PARTS):
-                target[part] += 1e3 * watts[index]
+            for index, kind_of_power in enumerate(PARTS):
+                target[kind_of_power] += 1e3 * watts[index]
             target["added"] += added.get(master, 0.0)
         if kind == "other":
             others.append(f"{name} ({master})")
@@ -199,7 +217,7 @@ def main():
     # print by class and by group
     own_groups = [(group, by_group[group]) for group in GROUPS if group in by_group]
     for master, power in added.items():
-        print(f"power groups: each {master} counts with the {power:.4g} mW of its own run, as sign-off counts it")
+        print(f"power groups: each {master} counts with the {power:.4f} mW of its own run")
     print_table(f"{design} by class", [(kind if reason == kind else f"{kind}: {reason}", row)
                                        for (kind, reason), row in sorted(by_class.items(), key=lambda item: -total_of(item[1]))])
     print_table(f"{design} by group", own_groups)
@@ -209,10 +227,9 @@ def main():
 
     # compare with sign-off's own totals
     print()
-    ok = True
     total = summed(row for _, row in own_groups)
-    for part in PARTS:
-        ok &= agree(f"{design} {part}", total[part], figures[f"{part}_power_mw"])
+    for kind in PARTS:
+        ok &= agree(f"{design} {kind}", total[kind], figures[f"{kind}_power_mw"])
     ok &= agree(f"{design} total", total_of(total), figures["power_mw"])
     for name in ("clock", "sequential", "combinational", "macro"):
         if f"{name}_power_mw" in figures:
@@ -222,21 +239,9 @@ def main():
     # Block: the top's own cells and each copy of the partition by the groups
     # of the partition's run, which must be the run that sign-off counted.
     if args.part_csv:
-        part = {}
-        with open(args.part_csv) as handle:
-            for line in csv.DictReader(handle):
-                if line["level"] != "block":
-                    part[line["group"]] = {"cells": int(line["cells"]), **{key: float(line[f"{key}_mw"]) for key in PARTS + ["added"]}}
-        if not part:
-            raise BadInput(f"{args.part_csv} holds no group")
-        part_mw = total_of(summed(part.values()))
         copies = by_group["partitions"]["cells"]
         if copies == 0:
             raise BadInput(f"{design} places no partition")
-        if not added:
-            raise BadInput(f"the sign-off run of {design} counted no partition with the power of its own run")
-        for master, power in added.items():
-            ok &= agree(f"{args.part_csv} against the power of each {master} in the run of {design} (4 digits)", part_mw, power)
         block_groups = []
         for group in GROUPS:
             row = empty()
@@ -249,7 +254,7 @@ def main():
             else:
                 for key in row:
                     row[key] += by_group[group][key] if group in by_group else 0.0
-                    row[key] += copies * part[group][key] if group in part else 0.0
+                    row[key] += copies * partition[group][key] if group in partition else 0.0
             if row["cells"] or total_of(row):
                 block_groups.append((group, row))
         print_table(f"block, {copies} x partition + {design}", block_groups)

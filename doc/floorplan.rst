@@ -28,9 +28,22 @@ Size
 The width follows from the macros and the port gap. The height follows from
 the utilization target of 53% (standard cells, tie cells and macros over the
 core area), which the floorplan check holds to within 2 points on the placed
-and on the routed partition. The tree, hold repair and diodes add about 3
+and on the routed partition. The tree, hold repair and diodes add a few
 points between placement and routing, so the routed area sets the least
 height.
+
+The port gap between ``u_trace0`` and ``u_trace1`` holds the 146 signal
+pins, at least 1.44 um apart (210 um), 10 um clear of each SRAM, with 8 um
+around the clock pin, so it needs at least 238 um. It must also leave the
+spine's strap pairs their place: the partition's TopMetal1 pairs lie at
+30 um past every 100 um of the partition, so the east column's pairs fall
+at (W + 60) mod 100 um across the spine, and the spine's 30 um pairs need a
+window clear of both columns by 5 um. Release 1.0's gap of 300.64 um left
+a window of 51.6 um. The die width must also stay a whole number of sites
+and keep release 1.0's place on the tracks, so it can change only by whole
+sites of 0.48 um. A gap of 270.88 um would leave 28.7 um, too little, and
+280.96 um (41 sites less than release 1.0's) leaves 38.8 um, so release 1.1
+takes 280.96 um.
 
 .. list-table::
    :header-rows: 1
@@ -42,49 +55,38 @@ height.
      - 784.48 x 191.34 um, 150,102 um2
      - RM_IHPSG13_1P_512x64_c2_bm_bist
    * - Port gap
-     - 300.64 um
-     - between ``u_trace0`` and ``u_trace1``
+     - 280.96 um
+     - between ``u_trace0`` and ``u_trace1``, as above
    * - Core margin
      - 1.92 um (4 sites) east and west, 3.78 um (1 row) north and south
      - keeps cells and macros off the partition edge
    * - Die width
-     - 1,873.44 um (3,903 sites)
-     - 2 x 784.48 + 300.64 + 2 x 1.92
-   * - Cell area, placed
-     - 378,838 um2
-     - ``scripts/cell_census.py`` on ``3_place.odb``, scan flops, tie cells
-       and repair buffers included
+     - 1,853.76 um (3,862 sites)
+     - 2 x 784.48 + 280.96 + 2 x 1.92
    * - Cell area, routed
-     - 440,738 um2
-     - the same on ``6_final.odb``, clock tree, hold buffers and 455 diodes
-       included
+     - 388,836 um2
+     - 386,436 um2 on run P17's ``6_final.odb`` (``scripts/cell_census.py``,
+       diodes included), and 2,400 um2 for the ``sg13g2_buf_8`` levels of
+       the kept tree, less its 53 fewer delay cells, measured at the tree
+       on P17's placement
    * - Least core height
-     - 1,012.5 um
-     - (440,738 + 4 x 150,102) / (0.55 x 1,869.60), so that the routed
-       utilization stays at most 55%
+     - 1,009.0 um
+     - (388,836 + 4 x 150,102) / (0.53 x 1,849.92)
    * - Core height
-     - 1,013.04 um (268 rows)
+     - 1,009.26 um (267 rows)
      - the least height rounded up to whole rows of 3.78 um
    * - Die height
-     - 1,020.60 um
+     - 1,016.82 um
      - core height + 2 x 3.78
    * - Band between the macro rows
-     - 630.36 um
-     - 1,013.04 - 2 x 191.34
-   * - Utilization, placed
-     - 51.7%
-     - (378,838 + 600,410) / (1,869.60 x 1,013.04)
-   * - Utilization, routed
-     - 55.0%
-     - (440,738 + 600,410) / (1,869.60 x 1,013.04), at the upper edge of
-       the check's tolerance
+     - 626.58 um
+     - 1,009.26 - 2 x 191.34
 
-The height of 268 rows was first set from the cell area of run P4 at two
-lanes and kept when the partition went to one lane, because the routed area
-then rose by the clock tree and hold buffers as much as the lane had saved.
-When the routed cell area changes by more than about 7,000 um2 (one row),
-you must set ``PART_HEIGHT`` in ``flow/ubp_part/config.mk`` again and
-restart with ``make part-clean-floorplan part-place``.
+Release 1.0's partition was 1,873.44 x 1,020.60 um, with a routed cell
+area of 440,738 um2 at 55.0% (run R1). When the routed cell area changes
+by more than about 7,000 um2 (one row), you must set ``PART_HEIGHT`` in
+``flow/ubp_part/config.mk`` again and restart with ``make
+part-clean-floorplan part-place``.
 
 Cell count
 ~~~~~~~~~~
@@ -121,8 +123,35 @@ floorplan step removes the buffers that ABC inserts.
        and the fill apart
 
 Every flop of the kit has a reset pin, so each flop without a reset in the
-RTL takes a ``sg13g2_tiehi`` on ``RESET_B``. These tie cells are a sixth of
-the placed cells and 7% of the cell area.
+RTL takes a ``sg13g2_tiehi`` on ``RESET_B``. In release 1.0 the floorplan
+step gave each such pin a tie cell of its own, a sixth of the placed cells
+and 7% of the cell area. Release 1.1 recovers the cells that no function
+needs in three steps, each in ``flow/common`` and used by both levels.
+
+Tie cells
+   After global placement, ``tie_share.tcl`` sorts the loads of all tie
+   cells of one kind into squares of 60 um and gives each group of at most
+   8 loads in a square one tie cell, at the centre of its loads. The fanout
+   of 8 is the kit's limit. A group's net then carries at most 8 ``RESET_B``
+   pins of 5.1 fF and, within a 60 um square, at most about 240 um of wire
+   (about 50 fF), about 90 fF in all against the tie cell's limit of 0.3 pF
+   (0.18 pF with the flow's ``CAP_MARGIN``). The net is constant, so no
+   transition limit applies, and the tie cell's diffusion on Metal1 guards
+   its gates against the antenna rule on every layer above. Squares of 40,
+   60 and 80 um gave 642, 554 and 503 tie cells for the partition's 3,479
+   tied pins (run P16).
+Inverters after flops
+   Synthesis maps most flops to the twin without ``Q_N`` (``sg13g2_dfrbpq``)
+   and adds an inverter where the logic wants the complement. After scan
+   replacement, ``flop_qn.tcl`` gives each such flop its twin with ``Q_N``
+   (``sg13g2_sdfrbp``), with the same name, place and connections, and
+   moves the inverter's loads to ``Q_N``. The twins differ in area by
+   exactly one ``sg13g2_inv_1``, so the area is unchanged and 634
+   inverters go in each partition (run P17).
+Dummy loads
+   The tree builder adds inverters as dummy loads to even out short
+   branches (199 in the partition of release 1.0). Both levels build their
+   trees with ``-dont_use_dummy_load``.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -529,7 +558,66 @@ The tree builder then builds the leaf trees below the taps, with the trunk
 and H-tree nets skipped (``set_cts_config -skip_nets``), clusters of at
 most 8 sinks (the kit's fanout limit) and a buffer every 200 um. It
 follows every clock gate and balances all branches from the clock pin,
-with 95 delay buffers in run P15. Given the tap nets with ``-clk_nets``
+with 95 delay buffers in run P15.
+
+Release 1.0 let the tree builder choose its cells, and it built the whole
+tree of ``sg13g2_buf_16``, whose input alone is 15.9 fF. Release 1.1 sizes
+the tree for its loads. A leaf drives at most 8 flop clock pins of 2.6 fF
+and a short wire, about 30 fF, for which ``sg13g2_buf_4`` gives an edge of
+about 50 ps at the typical corner, a third of the 150 ps that sign-off
+allows at a clock pin. A level above a leaf drives 8 buffer inputs and up
+to 200 um of wire, about 100 fF. The tree builder is given
+``sg13g2_buf_8`` alone, and after the tree ``flow/common/clock_leaves.tcl``
+gives every buffer that drives clock pins alone a ``sg13g2_buf_4``. Every
+leaf then slows by about the same amount, so the balance holds. The trunk
+and H-tree above the taps keep ``sg13g2_buf_16``. Judged at the clock tree
+stage on the placement of run P17 (clock report at the slow corner, and
+OpenROAD's ``report_power`` at the typical corner with an input activity
+of 0.1, for comparison only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ns)
+     - Spread of flops (ns)
+     - Hold delay cells
+     - Clock power, estimate (mW)
+   * - release 1.0, ``buf_16`` (run R3's layout, rebuilt)
+     - 2.02
+     - 0.25
+     - 618
+     - 11.4
+   * - ``buf_4`` throughout, 200 um (run P17)
+     - 2.53
+     - 0.45
+     - 632
+     - 4.6
+   * - ``buf_4`` throughout, 100 um
+     - 2.74
+     - 0.47
+     - 689
+     - 5.0
+   * - ``buf_8`` throughout
+     - 2.01
+     - 0.27
+     - 535
+     - 6.9
+   * - ``buf_8``, ``buf_4`` for the leaves of ungated sinks only
+     - 2.15
+     - 0.35
+     - 568
+     - 6.4
+   * - ``buf_8``, ``buf_4`` for every leaf (kept)
+     - 2.10
+     - 0.35
+     - 579
+     - 5.6
+
+With ``buf_4`` throughout the tree is weakest where its wires are longest,
+and its spread and hold repair grow. ``buf_8`` above the leaves keeps most
+of the saving at the spread of release 1.0's tree and with fewer delay
+cells. Given the tap nets with ``-clk_nets``
 instead, it balanced none of the gated branches, and the flops behind them
 arrived up to 1.1 ns after their SRAM clock pins (run P9).
 
@@ -562,12 +650,26 @@ The lead has two limits:
   so the partition's own spread should stay within that of run P12
   (0.356 ns at the slow corner), on which the block's tree was balanced.
 
-The flops of the tree above spread by 0.23 ns at the slow corner once
-routed, so the lead is set to 0.10 ns before the mean of the capture flops
-(``sram_lead`` in ``flow/ubp_part/post_cts.tcl``). The tree builder pads
-each SRAM branch with a chain of delay buffers, and the script moves both
-clock pins of each SRAM up its chain to the net whose arrival lies nearest
-that target, then removes the buffers that drive nothing. A lead of
+In release 1.0 the lead was set to 0.10 ns before the mean of the capture
+flops, and the write side got no lead at all: the worst hold of the
+partition's sign-off, +0.005 ns at the fast corner, was
+``u_vacc.mem_wdata[118]`` into ``u_voxel1``'s ``A_DIN[54]``, launched at
+0.817 ns and the macro clocked at 0.821 ns. Release 1.1 clocks each SRAM
+ahead of both sides. The target is the earlier of 0.10 ns before the mean
+of the capture flops (``sram_read_lead``) and 0.45 ns before the mean of
+the flops that launch the macro's inputs (``sram_write_lead``), which
+would remove most delay cells on the inputs at the fast corner, but never
+more than 0.25 ns before the last capture flop (``sram_max_lead``), which
+keeps 0.05 ns of the 0.3 ns budget for the routed tree. The read side gains
+what the write side gives, since the read access binds setup and the
+inputs bind hold. The tree builder pads each SRAM branch with a chain of
+delay buffers, and the script moves both clock pins of each SRAM up its
+chain to the net whose arrival lies nearest that target, then removes the
+buffers that drive nothing. On the placement of run P17 with the kept
+tree, every SRAM came to the budget's edge, 0.19 to 0.28 ns before its
+capture flops, and the delay cells at SRAM inputs were still 467 of the
+579 that the hold repair placed, since the budget leaves the write side
+about 0.12 ns of lead at the fast corner. A lead of
 0.20 ns (run P13) saved 120 of 640 hold buffers after the tree, but spread
 the routed sinks over 0.467 ns. At the fast corner a lead is about 0.4 of
 its slow value.
@@ -688,12 +790,19 @@ with the channel c = 30 um, the widest that the specification allows. The
 spine is rounded to whole rows of 3.78 um. The spine must hold the macro row
 (191.34 um), a 10 um keep-out on each side of it, and the band of top logic.
 
-With the partition abstract of 1,873.44 x 1,020.60 um this gives a die of
-3,776.88 x 2,517.48 um (1.500:1) and a spine of 476.28 um, which leaves a
-band of 254.94 um above the macro row. In run R1 the placed top holds
-376,867 um2 of cells (scan flops, tie cells, clamps and repair buffers
-included, ``scripts/cell_census.py`` on ``3_place.odb``) in 1,056,101 um2 of
-rows, so it uses 35.7% of them.
+With release 1.0's partition of 1,873.44 x 1,020.60 um this gave a die
+of 3,776.88 x 2,517.48 um (1.500:1, 9.508 mm2) and a spine of 476.28 um,
+which left a band of 254.94 um above the macro row. In run R1 the placed top
+held 376,867 um2 of cells (scan flops, tie cells, clamps and repair
+buffers included, ``scripts/cell_census.py`` on ``3_place.odb``) in
+1,056,101 um2 of rows, so it used 35.7% of them.
+
+Release 1.1's partition of 1,853.76 x 1,016.82 um gives a die of
+3,737.52 x 2,491.02 um (1.500:1, 9.310 mm2) and a spine of 457.38 um
+(121 rows), with a band of 236.04 um above the macro row. The block's die
+can shrink only with the partition's width, since the width sets the
+height through the 1.5:1 outline, so a shorter partition alone would only
+lengthen the spine.
 
 The spine bounds the partition's height. In run T1 a partition of
 1,873.44 x 1,130.22 um left a spine of 257 um and a band of 36 um, about
@@ -712,10 +821,12 @@ Placement of partitions and macros
 ``flow/laredo_ubp/floorplan.tcl`` finds every object by query: the
 partitions by their master ``ubp_part`` and instance name, the macros by
 their wrapper instance (``u_stage0`` and so on). The partitions sit against
-the die corners. The two macro gaps of 300 um are centred on the signal pins
-of the south partition below them, so that the partition ports meet the top
-logic through the gap, and the channel gap between ``u_stage1`` and
-``u_pos`` lines up with the channel.
+the die corners. The two macro gaps are centred on the signal pins of the
+south partition below them, so that the partition ports meet the top logic
+through the gap, and the channel gap between ``u_stage1`` and ``u_pos``
+lines up with the channel. Each gap is the span of the partition's signal
+pins and 10 um on each side, rounded up to whole sites, which is the
+partition's own port gap (300 um in release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -970,8 +1081,11 @@ is built in three parts.
    * - Leaf trees
      - below each top tap, below ``hclk_root`` and below every clock gate
        that synthesis added, in clusters of at most 8 sinks with a buffer
-       every 100 um
-     - the tree builder, given exactly these nets (``CTS_ARGS``)
+       every 100 um, of ``sg13g2_buf_8`` with ``sg13g2_buf_4`` at every
+       leaf and no dummy loads (from release 1.1; release 1.0 let the tree
+       builder choose, and it took ``sg13g2_buf_16`` for most of the tree)
+     - the tree builder, given exactly these nets (``CTS_ARGS``), and
+       ``flow/common/clock_leaves.tcl``
    * - Balance
      - delay cells and moves of clock gates up their trees
      - ``flow/laredo_ubp/clock_balance.tcl``, after the tree
@@ -993,7 +1107,8 @@ that captures an SRAM's read data to its pin, just outside the macro's
 The partition's own tree adds its internal latency behind its clock pin,
 which the flow reads from the minimum and maximum clock tree path of the
 partition's slow Liberty view. After the tree, any clock buffer with more
-than 8 loads is split into groups of 8 (``clock_split.tcl``). The balance
+than 8 loads is split into groups of 8, each behind a ``sg13g2_buf_8``
+(``clock_split.tcl``), and the leaves get ``sg13g2_buf_4``. The balance
 then works in four steps, on placement parasitics with Metal5 for every
 clock wire:
 

@@ -37,3 +37,6 @@ R2,ubp_part,routed (make signoff; equal to R1),func,0.258,0,0.005,0,0,55.0,44073
 R2,laredo_ubp,routed and incremental ECO (make signoff; tap stubs),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R2-release-run.rst
 R3,ubp_part,routed (make signoff of record; equal to R2),func,0.258,0,0.005,0,0,55.0,440738,R3-closure-run.rst
 R3,laredo_ubp,routed and incremental ECO (make signoff of record; equal to R2),func,0.559,0,0.076,0,0,91.6 (with macros),458517,R3-closure-run.rst
+P16,ubp_part,clock tree (shared tie cells; tree of buf_8),flow,not read,not read,not read,not run,not routed,52.2,388888,P16-shared-ties.rst
+P17,ubp_part,routed (inverters folded into Q_N; tree of buf_4),func,-0.139,-0.280,0.027,0,0 (router; deck not run),52.1,386436,P17-folded-inverters.rst
+P18,ubp_part,routed (buf_8 tree with buf_4 leaves; outline 1853.44 x 1016.82),func,0.036,0,-0.034,0,0 (router; deck not run),53.0,388654,P18-outline-1017.rst

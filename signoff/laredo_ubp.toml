@@ -54,9 +54,9 @@ lib = { slow = "$part/ubp_part_slow.lib", typical = "$part/ubp_part_typ.lib", fa
 [power]
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal2", 378.0, 2507.48], ["TopMetal2", 1133.0, 2507.48], ["TopMetal2", 1888.0, 2507.48], ["TopMetal2", 2644.0, 2507.48], ["TopMetal2", 3399.0, 2507.48]]
-sources.VDD_BP = [["TopMetal2", 418.0, 2507.48], ["TopMetal2", 1173.0, 2507.48], ["TopMetal2", 1928.0, 2507.48], ["TopMetal2", 2684.0, 2507.48], ["TopMetal2", 3439.0, 2507.48]]
-sources.VSS = [["TopMetal2", 458.0, 2507.48], ["TopMetal2", 1213.0, 2507.48], ["TopMetal2", 1968.0, 2507.48], ["TopMetal2", 2724.0, 2507.48], ["TopMetal2", 3479.0, 2507.48]]
+sources.VDD = [["TopMetal2", 374.0, 2481.02], ["TopMetal2", 1121.0, 2481.02], ["TopMetal2", 1869.0, 2481.02], ["TopMetal2", 2616.0, 2481.02], ["TopMetal2", 3364.0, 2481.02]]
+sources.VDD_BP = [["TopMetal2", 414.0, 2481.02], ["TopMetal2", 1161.0, 2481.02], ["TopMetal2", 1909.0, 2481.02], ["TopMetal2", 2656.0, 2481.02], ["TopMetal2", 3404.0, 2481.02]]
+sources.VSS = [["TopMetal2", 454.0, 2481.02], ["TopMetal2", 1201.0, 2481.02], ["TopMetal2", 1949.0, 2481.02], ["TopMetal2", 2696.0, 2481.02], ["TopMetal2", 3444.0, 2481.02]]
 
 # A transfer is taken when htrans[1] is set (NONSEQ or SEQ), and IDLE and
 # BUSY get the same zero-wait OKAY, so htrans[0] is never read.

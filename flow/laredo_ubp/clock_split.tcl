@@ -16,7 +16,7 @@ proc split_clock_fanout {label} {
       set members [lrange $loads $first [expr {$first + 7}]]
       set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $members 0]]]
       lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $members -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $members -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${label}_clock_split -net_name ${label}_clock_split_net
       incr group
     }

@@ -200,4 +200,8 @@ puts "clock tree: [llength $cts_nets] nets for the tree builder"
 # The global router takes the tree builder's non-default rules as hundreds
 # of tracks a net on the thick metal, so the tree keeps the default rule and
 # its upper levels get their layers from the routing layer range instead.
-set ::env(CTS_ARGS) [list -clk_nets $cts_nets -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none]
+# Below the taps the tree is built of buf_8, without the tree builder's
+# dummy loads, and post_cts.tcl gives its leaves buf_4 (floorplan chapter,
+# section "Clock tree plan").
+set ::env(CTS_ARGS) [list -clk_nets $cts_nets -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -dont_use_dummy_load]

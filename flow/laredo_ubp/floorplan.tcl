@@ -58,12 +58,11 @@ foreach mterm [$part_master getMTerms] {
   set pin_xmin [expr {min($pin_xmin, [$box xMin] / double($dbu))}]
   set pin_xmax [expr {max($pin_xmax, [$box xMax] / double($dbu))}]
 }
+# The gap is as wide as the partition's port gap, which is the pins' span
+# and 10 um on each side.
 set gap_centre [expr {($pin_xmin + $pin_xmax) / 2.0}]
-set gap 300.0
+set gap [expr {ceil(($pin_xmax - $pin_xmin + 2 * $keepout) / $site_width) * $site_width}]
 puts [format "partition pins span %.2f to %.2f um, macro gap %.2f um" $pin_xmin $pin_xmax $gap]
-if {$pin_xmax - $pin_xmin > $gap} {
-  error "partition pins span more than the $gap um macro gap"
-}
 
 # macro row along the south side of the spine, pins facing north
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]

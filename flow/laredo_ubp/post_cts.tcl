@@ -6,6 +6,10 @@ estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 source $::env(TOP_FLOW_DIR)/clock_split.tcl
 split_clock_fanout cts
+
+# give the leaves of the tree buf_4
+source [file join $::env(TOP_FLOW_DIR) .. common clock_leaves.tcl]
+puts "clock tree: [size_clock_leaves sg13g2_buf_8 sg13g2_buf_4] leaf buffers sized to sg13g2_buf_4"
 estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 source $::env(TOP_FLOW_DIR)/clock_report.tcl

@@ -95,8 +95,12 @@ dict for {quadrant count} $moved {
 # balances the gated branches against the rest from the clock pin. Given
 # the tap nets with -clk_nets instead, it leaves the gated branches
 # unbalanced (1.45 ns of spread in run P9).
+# The tree below the taps is built of buf_8, and post_cts.tcl gives the
+# leaves buf_4 (floorplan chapter, section "Partition clock tree"). The
+# tree builder's dummy loads on short branches are left out.
 set_cts_config -skip_nets [lmap net $trunk_nets {$net getName}]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 -repair_clock_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 -repair_clock_nets \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -dont_use_dummy_load]
 
 # Estimate clock wires with the RC of Metal5. The platform's clock RC put
 # the latencies 0.12 to 0.26 ns above the extraction at the fast corner,

@@ -18,10 +18,11 @@ export SYNTH_SCRIPT = $(PART_FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
-# Floorplan: two SRAMs and the port gap set the width, the placed cell
-# area at 53% utilization the height.
-PART_WIDTH = 1873.44
-PART_HEIGHT ?= 1020.60
+# Floorplan: two SRAMs and the port gap of 280.96 um set the width, the
+# routed cell area at 53% utilization the height (floorplan chapter,
+# section "Size").
+PART_WIDTH = 1853.76
+PART_HEIGHT ?= 1016.82
 export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
 export CORE_AREA = 1.92 3.78 $(shell echo "$(PART_WIDTH) - 1.92" | bc) $(shell echo "$(PART_HEIGHT) - 3.78" | bc)
 export REMOVE_ABC_BUFFERS = 1
@@ -43,6 +44,7 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/tie_share.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PART_FLOW_DIR)/supplies.tcl
 

@@ -16,7 +16,7 @@ proc split_clock_net {net limit} {
     set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members] / 1000.0}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members] / 1000.0}]
     set name [$net getName]_split_$group
-    insert_buffer -net [$net getName] -load_pins [lmap load $members {lindex $load 2}] -buffer_cell sg13g2_buf_16 \
+    insert_buffer -net [$net getName] -load_pins [lmap load $members {lindex $load 2}] -buffer_cell sg13g2_buf_4 \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     [[[ord::get_db_block] findITerm [lindex $members 0 2]] getNet] setSigType CLOCK
     incr group
@@ -35,6 +35,10 @@ foreach net [[ord::get_db_block] getNets] {
     split_clock_net $net 8
   }
 }
+
+# give the leaves of the tree buf_4
+source [file join [file dirname [info script]] .. common clock_leaves.tcl]
+puts "clock tree: [size_clock_leaves sg13g2_buf_8 sg13g2_buf_4] leaf buffers sized to sg13g2_buf_4"
 
 # Read the constraints again with the tree marked as built, so that the
 # port budgets count from the mean clock arrival at the registers.
@@ -80,6 +84,22 @@ proc reached_registers {net} {
   return $registers
 }
 
+# Return the registers that drive a net through buffers alone.
+proc launching_registers {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    return [launching_registers [[$inst findITerm A] getNet]]
+  } elseif {[string match sg13g2_sdf* $master]} {
+    return [list $inst]
+  }
+  return {}
+}
+
 proc net_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -91,14 +111,20 @@ proc net_loads {net} {
 }
 
 # Clock each SRAM ahead of its registers. The macro's hold time at the pins
-# (0.41 to 1.06 ns) far exceeds a flop's clock-to-output, so every input
-# pin needs delay cells when the macro is clocked with its registers. The
-# tree builder pads the SRAM branches with chains of delay buffers, so the
-# clock pins move up their chain to the net whose arrival lies nearest
-# sram_lead before the mean of the flops that capture the read data, on a
-# net with room under the fanout limit. The lead is derived in the
-# floorplan chapter, section "Partition clock tree".
-set sram_lead 0.10
+# (0.38 to 1.06 ns) far exceeds a flop's clock-to-output, so every input
+# pin needs delay cells when the macro is clocked with the registers that
+# launch its inputs, and its read data gains the same lead. The tree
+# builder pads the SRAM branches with chains of delay buffers, so the clock
+# pins move up their chain to the net whose arrival lies nearest the target,
+# on a net with room under the fanout limit. The target is sram_read_lead
+# before the mean of the flops that capture the read data and
+# sram_write_lead before the mean of the flops that launch its inputs,
+# whichever is earlier, but never more than sram_max_lead before the last
+# capture flop. The leads are derived in the floorplan chapter, section
+# "SRAM clock lead".
+set sram_read_lead 0.10
+set sram_write_lead 0.45
+set sram_max_lead 0.25
 set block [ord::get_db_block]
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
@@ -112,7 +138,19 @@ foreach sram [$block getInsts] {
       }
     }
   }
-  set target [expr {[mean_arrival $capture] - $sram_lead}]
+  set launch {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    foreach flop [launching_registers [$iterm getNet]] {
+      lappend launch [get_pins [$flop getName]/CLK]
+    }
+  }
+  set launch [lsort -unique $launch]
+  set read_target [expr {[mean_arrival $capture] - $sram_read_lead}]
+  set write_target [expr {[llength $launch] ? [mean_arrival $launch] - $sram_write_lead : $read_target}]
+  set last_capture [tcl::mathfunc::max {*}[lmap pin $capture {get_property $pin arrival_max_rise}]]
+  set target [expr {max(min($read_target, $write_target), $last_capture - $sram_max_lead)}]
   set old [[lindex $clock_pins 0] getNet]
   set best $old
   set best_error [expr {abs([get_property [get_pins $name/A_CLK] arrival_max_rise] - $target)}]
@@ -145,18 +183,20 @@ foreach sram [$block getInsts] {
     set old $input
   }
   estimate_parasitics -placement
-  puts [format "clock tree: %s clock pins on %s at %.3f ns, target %.3f ns, %d delay buffers removed" \
-    $name [$best getName] [get_property [get_pins $name/A_CLK] arrival_max_rise] $target $removed]
+  puts [format "clock tree: %s clock pins on %s at %.3f ns, target %.3f ns (read %.3f, write %.3f from %d registers), %d delay buffers removed" \
+    $name [$best getName] [get_property [get_pins $name/A_CLK] arrival_max_rise] $target $read_target $write_target [llength $launch] $removed]
 }
 
 # Hold margins by class. The flow's estimate reads hold at the SRAM inputs
-# up to 0.12 ns, and at the registers behind the input ports up to 0.08 ns,
+# up to 0.19 ns, and at the registers behind the input ports up to 0.08 ns,
 # better than the extraction at sign-off; at other registers up to 0.06 ns
-# (run P13). HOLD_SLACK_MARGIN covers the last class, and these capture
-# clock pins get the difference as hold uncertainty, which the written SDC
-# carries into global routing.
+# (runs P13 and P18). HOLD_SLACK_MARGIN covers the last class, and these
+# capture clock pins get the difference as hold uncertainty, which the
+# written SDC carries into global routing. At an SRAM input the estimate's
+# wire is slower than the extraction's, and its slower edge also lowers the
+# macro's hold time.
 set sram_clock_pins [get_pins -of_objects [get_cells -of_objects [get_pins */A_CLK]] -filter "is_clock==1"]
-set_clock_uncertainty -hold 0.13 $sram_clock_pins
+set_clock_uncertainty -hold 0.20 $sram_clock_pins
 set port_registers {}
 foreach port [get_ports -filter "direction==input" {bc_* ctl_* part_id* vo_tready bist_* scan_in*}] {
   foreach flop [reached_registers [[$block findBTerm [get_full_name $port]] getNet]] {
@@ -164,7 +204,7 @@ foreach port [get_ports -filter "direction==input" {bc_* ctl_* part_id* vo_tread
   }
 }
 set_clock_uncertainty -hold 0.08 $port_registers
-puts "clock tree: hold uncertainty 0.13 ns on [llength $sram_clock_pins] SRAM clock pins, 0.08 ns on [llength $port_registers] port registers"
+puts "clock tree: hold uncertainty 0.20 ns on [llength $sram_clock_pins] SRAM clock pins, 0.08 ns on [llength $port_registers] port registers"
 
 # Buffer the enable of each clock gate at its driver. Each gate now stands
 # among its flops, up to 750 um from the logic that drives its enable, and

@@ -96,11 +96,14 @@ part-abstract: part-place
 # Hand-off views of the routed partition, in the same folder and under the
 # same names: LEF, Liberty and SPEF a corner, each corner in its own session
 # on its own extraction, the final netlist and the constraints of each mode.
-# The GDS is the flow's 6_final.gds.
+# The GDS is the flow's 6_final.gds. The LEF then gets the antenna figures
+# of each pin and the metal of its net (scripts/lef_antenna.py).
 part-views: part-finish
 	for corner in fast typ slow; do \
 	  PART_RESULTS=$(PART_RESULTS) VIEW_DIR=$(PART_RESULTS) VIEW_ODB=$(PART_RESULTS)/6_final.odb VIEW_RCX=1 VIEW_CORNER=$$corner VIEW_SESSION=1 $(OPENROAD) flow/ubp_part/abstract.tcl || exit 1; \
 	done
+	openroad -no_init -python -exit scripts/lef_antenna.py $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/ubp_part.lef --metal \
+	  --report $(PART_REPORTS)/lef_antenna.tsv
 	for mode in func shift; do \
 	  VIEW_DIR=$(PART_RESULTS) VIEW_ODB=$(PART_RESULTS)/6_final.odb VIEW_MODE=$$mode $(OPENROAD) flow/ubp_part/sdc_view.tcl || exit 1; \
 	done

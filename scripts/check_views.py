@@ -212,15 +212,12 @@ def parse_pairs(entries, option):
     return pairs
 
 
-# Block inputs that the block does not read (the sign-off configuration's
+# Inputs that each level does not read (the sign-off configuration's
 # [[allow]] unread_input), which reach neither a gate nor a diffusion.
-UNREAD_INPUTS = {"htrans[0]"}
+UNREAD_INPUTS = {"part": {"test_mode"}, "top": {"htrans[0]"}}
 
 
-def lef_antenna_faults(path):
-    """Each input pin of the block's LEF carries ANTENNAGATEAREA and each
-    output pin ANTENNADIFFAREA (scripts/lef_antenna.py writes them)."""
-    faults = []
+def lef_antenna_pins(path):
     pins = {}
     current = None
     with open(path) as handle:
@@ -228,29 +225,61 @@ def lef_antenna_faults(path):
             words = line.split()
             if len(words) == 2 and words[0] == "PIN":
                 current = words[1].replace("\\", "")
-                pins[current] = {"direction": None, "use": None, "gate": False, "diff": False}
+                pins[current] = {"direction": None, "use": None, "gate": False, "diff": False, "metal": False,
+                                 "lines": []}
             elif current is not None and words[:1] == ["DIRECTION"] and len(words) >= 2:
                 pins[current]["direction"] = words[1]
             elif current is not None and words[:1] == ["USE"] and len(words) >= 2:
                 pins[current]["use"] = words[1]
-            elif current is not None and words[:1] == ["ANTENNAGATEAREA"]:
-                pins[current]["gate"] = True
-            elif current is not None and words[:1] == ["ANTENNADIFFAREA"]:
-                pins[current]["diff"] = True
             elif current is not None and words == ["END", current]:
                 current = None
+            if current is not None and words[:1] and words[0].startswith("ANTENNA"):
+                pins[current]["lines"].append(" ".join(words))
+                pins[current]["gate"] |= words[0] == "ANTENNAGATEAREA"
+                pins[current]["diff"] |= words[0] == "ANTENNADIFFAREA"
+                pins[current]["metal"] |= words[0] == "ANTENNAPARTIALMETALAREA"
+    return pins
+
+
+def lef_antenna_faults(path, level):
+    """Each input pin that the level reads carries ANTENNAGATEAREA, each
+    output pin ANTENNADIFFAREA and each pin but the unread inputs
+    ANTENNAPARTIALMETALAREA (scripts/lef_antenna.py writes them)."""
+    faults = []
+    pins = lef_antenna_pins(path)
+    unread = UNREAD_INPUTS[level]
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     no_gate = sorted(name for name, pin in signal.items()
-                     if pin["direction"] == "INPUT" and not pin["gate"] and name not in UNREAD_INPUTS)
+                     if pin["direction"] == "INPUT" and not pin["gate"] and name not in unread)
     no_diff = sorted(name for name, pin in signal.items() if pin["direction"] == "OUTPUT" and not pin["diff"])
+    no_metal = sorted(name for name, pin in signal.items() if not pin["metal"] and name not in unread)
     if not signal:
         faults.append("no signal pin found")
     if no_gate:
         faults.append(f"{len(no_gate)} inputs without ANTENNAGATEAREA, such as {no_gate[0]}")
     if no_diff:
         faults.append(f"{len(no_diff)} outputs without ANTENNADIFFAREA, such as {no_diff[0]}")
+    if no_metal:
+        faults.append(f"{len(no_metal)} pins without ANTENNAPARTIALMETALAREA, such as {no_metal[0]}")
     text = (f"{len(signal)} signal pins, {sum(pin['gate'] for pin in signal.values())} with ANTENNAGATEAREA, "
-            f"{sum(pin['diff'] for pin in signal.values())} with ANTENNADIFFAREA")
+            f"{sum(pin['diff'] for pin in signal.values())} with ANTENNADIFFAREA, "
+            f"{sum(pin['metal'] for pin in signal.values())} with ANTENNAPARTIALMETALAREA")
+    return faults, text
+
+
+# The top's copy of the partition LEF must keep every pin's antenna lines.
+def lef_copy_faults(source, copy):
+    faults = []
+    ours = lef_antenna_pins(source)
+    theirs = lef_antenna_pins(copy)
+    if set(ours) != set(theirs):
+        faults.append(f"pins differ, {len(set(ours) - set(theirs))} missing and {len(set(theirs) - set(ours))} extra")
+    changed = sorted(name for name in set(ours) & set(theirs) if ours[name]["lines"] != theirs[name]["lines"])
+    if changed:
+        faults.append(f"{len(changed)} pins with other antenna lines than {source}, such as {changed[0]}")
+    text = f"{len(theirs)} pins, {sum(len(pin['lines']) for pin in theirs.values())} antenna lines"
+    if not faults:
+        text += ", equal to the partition LEF's"
     return faults, text
 
 
@@ -331,10 +360,27 @@ def read_views(args):
             text = (f"macro {name} ({kind}) {width} x {height} um, {signal} signal and {supply} supply pins, "
                     f"{obstructions} obstruction shapes" if len(macros) == 1 and len(macros[0]) == 7 else "no macro read")
             checks.report("lef", not faults, text + (f"; {'; '.join(faults)}; log {log_path}" if faults else ""))
-            if args.level == "top":
-                antenna_faults, antenna_text = lef_antenna_faults(lef)
-                checks.report("lef antenna", not antenna_faults,
-                              antenna_text + (f"; {'; '.join(antenna_faults)}" if antenna_faults else ""))
+            antenna_faults, antenna_text = lef_antenna_faults(lef, args.level)
+            checks.report("lef antenna", not antenna_faults,
+                          antenna_text + (f"; {'; '.join(antenna_faults)}" if antenna_faults else ""))
+
+    # the top's copy of the partition LEF, in OpenROAD and against the LEF
+    if args.level == "part" and args.lef_copy and "lef" in steps:
+        print(f"views {args.level}: reading {args.lef_copy} in OpenROAD", flush=True)
+        if not os.path.isfile(args.lef_copy) or lef in absent:
+            checks.report("lef copy", False, f"cannot run, {args.lef_copy} or {lef} is missing")
+        else:
+            code, lines, log_path, seconds = openroad(LEF_TCL, {"VIEWS_TECH_LEF": TECH_LEF,
+                                                                "VIEWS_LEF": args.lef_copy}, out, "lef_copy")
+            faults = session_faults(code, lines)
+            macros = figures(lines, "macro")
+            if len(macros) != 1 or macros[0][:1] != [cell]:
+                faults.append(f"{len(macros)} macros read, expected {cell} alone")
+            copy_faults, copy_text = lef_copy_faults(lef, args.lef_copy)
+            antenna_faults, antenna_text = lef_antenna_faults(args.lef_copy, args.level)
+            faults += copy_faults + antenna_faults
+            checks.report("lef copy", not faults, f"{args.lef_copy}, {copy_text}"
+                          + (f"; {'; '.join(faults)}; log {log_path}" if faults else ""))
 
     # GDS in KLayout
     if "gds" in steps:
@@ -726,6 +772,7 @@ def main():
     read.add_argument("--netlist")
     read.add_argument("--sdc", action="append", help="MODE=FILE, replaces the level's list")
     read.add_argument("--part-dir", default=PART_DIR, help="partition views that the top links")
+    read.add_argument("--lef-copy", help="the top's copy of the partition LEF, which must keep its antenna lines")
     read.add_argument("--steps", nargs="+", choices=STEPS, default=list(STEPS))
     read.add_argument("--jobs", type=int, default=4)
     read.add_argument("--out", default="build/views")

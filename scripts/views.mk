@@ -12,15 +12,16 @@ views-check: sram-libs
 	mkdir -p $(VIEWS_DIR)
 	status=0; \
 	for level in part top; do \
-	  $(VIEWS_PYTHON) scripts/check_views.py read $$level --part-dir $(PART_RESULTS) --out $(VIEWS_DIR) \
-	    2>&1 | tee $(VIEWS_DIR)/check_$$level.log; \
+	  $(VIEWS_PYTHON) scripts/check_views.py read $$level --part-dir $(PART_RESULTS) --lef-copy $(TOP_PART_LEF) \
+	    --out $(VIEWS_DIR) 2>&1 | tee $(VIEWS_DIR)/check_$$level.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
 
 # Show that the check fails on a truncated LEF, on a Liberty view without
-# the pin bc_valid, on a missing netlist and on the block's LEF without its
-# antenna figures.
+# the pin bc_valid, on a missing netlist, on the partition's LEF and the
+# top's copy of it without antenna figures, and on the block's LEF without
+# them.
 VIEWS_BAD = $(VIEWS_DIR)/bad
 views-check-bad: sram-libs
 	@test -n "$(VIEWS_PYTHON)" || { echo "views check: PYTHON_EXE is not set"; exit 1; }
@@ -51,7 +52,20 @@ views-check-bad: sram-libs
 	  --out $(VIEWS_BAD)/antenna > $(VIEWS_BAD)/antenna.log 2>&1
 	grep -q "^check top lef: PASS" $(VIEWS_BAD)/antenna.log
 	grep "^check top lef antenna: FAIL" $(VIEWS_BAD)/antenna.log
-	echo "views check fails on the truncated LEF, the Liberty view without bc_valid, the missing netlist and the block LEF without antenna figures, as expected"
+
+	grep -v 'ANTENNA' $(PART_RESULTS)/ubp_part.lef > $(VIEWS_BAD)/ubp_part_bare.lef
+	grep -q 'ANTENNAGATEAREA' $(PART_RESULTS)/ubp_part.lef
+	! $(VIEWS_PYTHON) scripts/check_views.py read part --lef $(VIEWS_BAD)/ubp_part_bare.lef --steps lef \
+	  --out $(VIEWS_BAD)/part_antenna > $(VIEWS_BAD)/part_antenna.log 2>&1
+	grep -q "^check part lef: PASS" $(VIEWS_BAD)/part_antenna.log
+	grep "^check part lef antenna: FAIL" $(VIEWS_BAD)/part_antenna.log
+
+	python3 flow/laredo_ubp/part_lef.py $(VIEWS_BAD)/ubp_part_bare.lef $(VIEWS_BAD)/part_lef_bare.lef --drop-layer Metal5
+	! $(VIEWS_PYTHON) scripts/check_views.py read part --lef-copy $(VIEWS_BAD)/part_lef_bare.lef --steps lef \
+	  --out $(VIEWS_BAD)/part_copy > $(VIEWS_BAD)/part_copy.log 2>&1
+	grep -q "^check part lef antenna: PASS" $(VIEWS_BAD)/part_copy.log
+	grep "^check part lef copy: FAIL" $(VIEWS_BAD)/part_copy.log
+	echo "views check fails on the truncated LEF, the Liberty view without bc_valid, the missing netlist, the partition LEF and its top copy without antenna figures and the block LEF without them, as expected"
 
 # Partition ports timed on the Liberty view inside the top against the same
 # ports timed flat, with and without the derates of the mode.

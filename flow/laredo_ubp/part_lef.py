@@ -33,6 +33,10 @@ for line in lines:
 
 if dropped == 0:
     sys.exit(f"part_lef: no {args.drop_layer} obstruction in {args.source}")
+
+# count the pins' antenna lines, which pass unchanged
+antennas = sum(line.strip().startswith("ANTENNA") for line in kept)
+
 # Leave an equal copy untouched, so that make sees no change.
 text = "\n".join(kept)
 try:
@@ -41,4 +45,5 @@ except FileNotFoundError:
     same = False
 if not same:
     open(args.target, "w").write(text)
-print(f"part_lef: {args.target} without {dropped} {args.drop_layer} obstructions{' (unchanged)' if same else ''}")
+print(f"part_lef: {args.target} without {dropped} {args.drop_layer} obstructions, with {antennas} antenna lines"
+      f"{' (unchanged)' if same else ''}")

@@ -7,6 +7,7 @@ PART_VIEWS ?= $(PART_RESULTS)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS)
 TOP_BASE = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/base
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/eco
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/laredo_ubp/eco
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
 .PHONY: top-signoff-run top-signoff-release top-eco-spef top-eco top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
@@ -64,7 +65,8 @@ top-eco: top-eco-spef
 # Hand-off views: the sign-off extraction of the final layout as one SPEF a
 # corner, then LEF and one Liberty view a corner, each corner in its own
 # session, beside the flow's final netlist, SDC and GDS. The LEF then gets
-# the antenna figures of each pin (scripts/lef_antenna.py).
+# the antenna figures of each pin and the metal of its net
+# (scripts/lef_antenna.py).
 TOP_VIEWS_SPEF = build/signoff/laredo_ubp.views_spef
 top-views: top-eco
 	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_RESULTS) -D part=$(PART_VIEWS) --only parasitics --out $(TOP_VIEWS_SPEF)
@@ -74,7 +76,9 @@ top-views: top-eco
 	for corner in slow fast typ; do \
 	  TOP_RESULTS=$(TOP_RESULTS) PART_VIEWS=$(PART_VIEWS) VIEW_CORNER=$$corner VIEW_SESSION=1 $(TOP_OPENROAD) flow/laredo_ubp/views.tcl || exit 1; \
 	done
-	openroad -no_init -python -exit scripts/lef_antenna.py $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/laredo_ubp.lef
+	mkdir -p $(TOP_REPORTS)
+	openroad -no_init -python -exit scripts/lef_antenna.py $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/laredo_ubp.lef --metal \
+	  --report $(TOP_REPORTS)/lef_antenna.tsv
 	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_RESULTS)/laredo_ubp.v $(TOP_OPENROAD) flow/common/handoff_netlist.tcl
 	ls -l $(TOP_RESULTS)/laredo_ubp.{lef,v} $(TOP_RESULTS)/laredo_ubp_*.lib $(TOP_RESULTS)/laredo_ubp_*.spef $(TOP_RESULTS)/6_final.{sdc,gds}
 

@@ -159,16 +159,75 @@ own TopMetal1 is limited to its straps. Chip wires there must keep the
 TopMetal1 spacing to the block's straps. No chip route over the block has
 been tried.
 
-From the commit after run R3 on, ``make top-views`` gives each signal pin
-of the abstract the antenna figures of what its net reaches inside the
-block (``scripts/lef_antenna.py``): ``ANTENNAGATEAREA`` (with ``ANTENNAMODEL
-OXIDE1``) for the gates, ``ANTENNADIFFAREA`` for the drivers' and antenna
-diodes' diffusion. On R3's block, 140 of the 141 inputs carry a gate area
-(``htrans[0]``, unread, reaches nothing), every one of the 82 outputs a
-diffusion area, and 155 pins in all a diffusion area. The metal inside the
-block (``ANTENNAPARTIALMETALAREA``) is not given, so a chip-level check on
-the abstract counts only the chip's own metal; the merged GDS remains the
-full check. The LEF that run R3 itself wrote had no antenna figures.
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the block's abstract, and of the partition's, carries
+the antenna figures of what its net reaches inside that level. ``make
+top-views`` and ``make part-views`` add them to the LEF that OpenROAD
+writes (``scripts/lef_antenna.py``), from the routed database, and write
+the figures of every pin as a table beside the reports
+(``lef_antenna.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Contents
+   * - ``ANTENNAPARTIALMETALAREA`` with ``LAYER``
+     - Area of the net's routed metal on that layer: segments, via pads and
+       the router's patches, merged. The pin's own shapes are in its
+       ``PORT`` and are not counted.
+   * - ``ANTENNAPARTIALCUTAREA`` with ``LAYER``
+     - Area of the net's cuts on that via layer
+   * - ``ANTENNADIFFAREA``
+     - Diffusion of every driver and antenna diode on the net
+   * - ``ANTENNAGATEAREA`` (``ANTENNAMODEL OXIDE1``)
+     - Gate area of every cell input on the net, as the kit's LEF gives it
+
+Run V1 gave these counts on the layout of release 1.0, rebuilt at the
+commit that records its release bars. The block's figures come from the
+routed database before the ECO (flow variant ``base``), because the ECO
+variant was not yet built when V1 ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Partition
+     - Block
+   * - Signal pins (inputs, outputs)
+     - 146 (103, 43)
+     - 223 (141, 82)
+   * - With ``ANTENNAGATEAREA``
+     - 102
+     - 140
+   * - With ``ANTENNADIFFAREA``
+     - 145
+     - 155
+   * - With ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``
+     - 145
+     - 222
+   * - With no figure (an unread input, whose net has no wire)
+     - ``test_mode``
+     - ``htrans[0]``
+
+Every input of the partition reaches an antenna diode beside its first
+gate, and so do the block's AHB-Lite, clock, reset and test inputs. The 67
+stream inputs of the block (``s_axis_*`` and ``m_axis_tready``) have no
+diode and reach a gate alone. The south pins on TopMetal1 carry the most
+metal, up to 2,061 um2 of TopMetal1 (``hwdata[20]``), because their wires
+run about 1,100 um north over the south partitions to the spine.
+
+Each figure counts the whole net and carries no information on the layer
+at which each part joins the pin. Note that a chip-level check which adds
+the metal of every layer up to the one being made therefore counts block
+metal that is not yet joined to the gate, and errs on the safe side. On
+``s_axis_tlast`` the block's metal alone then gives 210.5 against the
+ratio of 200 (153.3 um2 over a gate of 0.7254 um2), while the block's own
+check, which follows the joins layer by layer, passes the net. The gate
+and diffusion areas apply from the pin's own layer on. The merged GDS
+remains the full check.
 
 Supplies
 --------
@@ -627,6 +686,14 @@ write them.
      - ``build/signoff/ubp_part/ir``
      - ``build/signoff/laredo_ubp/ir``
 
+Both LEFs carry the antenna figures of section "Antenna figures". The top's
+flow and the block's sign-off read the partition through a copy of its LEF
+without the Metal5 obstructions (``build/flow_top/part_lef/ubp_part.lef``,
+``make top-part-lef``), which keeps every antenna line of the partition's
+LEF. ``make views-check`` requires the figures in the partition's LEF, in
+that copy and in the block's LEF, and ``make views-check-bad`` shows it
+failing on each of the three without them.
+
 For a chip netlist you read ``6_final.v`` of the block and ``ubp_part.v``
 for its four ``ubp_part`` instances (``laredo_ubp.v`` and ``ubp_part.v``
 also list the antenna diodes). The block's Liberty views were written in
@@ -808,11 +875,18 @@ this chapter was written:
        The target is met, with almost no margin for a different
        extraction or a chip-level clock that arrives early.
    * - Antenna data
-     - The block's LEF now gives each pin's gate and diffusion area, but not
-       the metal inside the block (section "Abstract and obstructions"). The
-       stricter antenna probe of the
-       block's GDS lists one net with a ratio of 200.7 against 200, which
-       the sign-off tool's notes allow.
+     - Both LEFs give each pin's gate, diffusion, metal and cut areas
+       (section "Antenna figures"), as whole-net figures without the layer
+       at which each part joins. The layout of release 1.0 was built with
+       the partition's LEF without figures, so the block's antenna check
+       on it notes that it cannot judge the partitions' inputs. With the
+       figures of run V1 on the partition's pins of that database it finds
+       no violation. 19 of the 404 partition inputs that it judges exceed
+       200 on their gate area alone (up to 1,426 at ``u_part1/scan_in[1]``,
+       on Metal5) and pass on the diffusion of the partition's port diodes.
+       The block has not been built again with the new LEF. The stricter
+       antenna probe of the block's GDS lists one net with a ratio of 200.7
+       against 200, which the sign-off tool's notes allow.
    * - Cell count
      - 126,116 placed cells against the specification's estimate of about
        86,000 (README).

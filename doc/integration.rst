@@ -212,8 +212,9 @@ variant was not yet built when V1 ran.
      - ``test_mode``
      - ``htrans[0]``
 
-Every input of the partition reaches an antenna diode beside its first
-gate, and so do the block's AHB-Lite, clock, reset and test inputs. The 67
+Every input that the partition reads reaches an antenna diode beside its
+first gate, and so does every input of the block on the south edge
+(AHB-Lite, clocks, resets, ``pwr_good`` and the test inputs). The 67
 stream inputs of the block (``s_axis_*`` and ``m_axis_tready``) have no
 diode and reach a gate alone. The south pins on TopMetal1 carry the most
 metal, up to 2,061 um2 of TopMetal1 (``hwdata[20]``), because their wires

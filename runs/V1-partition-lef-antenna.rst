@@ -173,6 +173,11 @@ Metal4, so gate and diode are joined by the time the pin's layer (Metal4)
 is made. On ``bist_addr[6]`` the pin reaches both through a 4.8 um Metal5
 jog, below which the gate and the diode are joined, so both join at Metal5.
 
+The sign-off check that compares each macro's LEF with the layout also
+passes with the new copy on the unchanged database (``--only macros``,
+``PASS  macros       11 of 11 items passed, 53 s``), so the copy can
+stand before the block is built again.
+
 No fix at the top is needed for these nets, and none is proposed. The
 stricter antenna deck of the sign-off tool's notes, which counts only
 diodes, was not run on the merged GDS of this layout.

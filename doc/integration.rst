@@ -186,9 +186,8 @@ the figures of every pin as a table beside the reports
      - Gate area of every cell input on the net, as the kit's LEF gives it
 
 Run V1 gave these counts on the layout of release 1.0, rebuilt at the
-commit that records its release bars. The block's figures come from the
-routed database before the ECO (flow variant ``base``), because the ECO
-variant was not yet built when V1 ran.
+commit that records its release bars. The block's figures are the same on
+its database before and after the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +224,7 @@ at which each part joins the pin. Note that a chip-level check which adds
 the metal of every layer up to the one being made therefore counts block
 metal that is not yet joined to the gate, and errs on the safe side. On
 ``s_axis_tlast`` the block's metal alone then gives 210.5 against the
-ratio of 200 (153.3 um2 over a gate of 0.7254 um2), while the block's own
+ratio of 200 (152.7 um2 over a gate of 0.7254 um2), while the block's own
 check, which follows the joins layer by layer, passes the net. The gate
 and diffusion areas apply from the pin's own layer on. The merged GDS
 remains the full check.

@@ -15,11 +15,11 @@ LEFs.
 
 V1 applied the scripts to the layout of release 1.0, rebuilt at commit
 af8a881, in a build folder of its own. The partition's views and the
-block's routed database before the ECO (flow variant ``base``) were copied
-in. The ECO variant was not built in time, so the block's LEF was written
-from ``base/6_final.odb`` with ``write_abstract_lef``, as
+block's routed databases before and after the ECO (flow variants ``base``
+and ``eco``) were copied in. The block's views were not yet written, so its
+LEF was written from each ``6_final.odb`` with ``write_abstract_lef``, as
 ``flow/laredo_ubp/views.tcl`` writes it. Commands, from the checkout's
-root::
+root, with ``$BASE`` the block's ``base`` folder (the same on ``eco``)::
 
    openroad -no_init -python -exit scripts/lef_antenna.py $PART/6_final.odb $PART/ubp_part.lef --metal --report .../lef_antenna.tsv
    make top-part-lef
@@ -42,7 +42,8 @@ The tool's lines::
    VIEWS CHECK top PASS
 
 OpenROAD reads both LEFs and the copy with no warning. The block's gate
-and diffusion counts equal those that run R3's block gave.
+and diffusion counts equal those that run R3's block gave. On ``eco`` the
+script gives every pin of the block the same figures as on ``base``.
 
 Bad inputs
 ----------
@@ -108,19 +109,20 @@ The block's antenna check with the new copy
 
 The sign-off tool's antenna check reads the block's database as it
 stands, and its partition master comes from the LEF that the top's flow
-read. That was the copy without figures, so the check on ``base`` still
-notes the partitions' inputs::
+read. That was the copy without figures, so the check on ``base`` and on
+``eco`` still notes the partitions' inputs::
 
-   PASS  antenna      1 of 1 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 43 s
            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of ubp_part
 
 To judge the wires of this layout with the new copy, the copy's antenna
-lines were put on the pins of the ``ubp_part`` master in a copy of
-``base/6_final.odb`` with OpenROAD's database calls (``addDiffAreaEntry``,
+lines were put on the pins of the ``ubp_part`` master in a copy of each
+``6_final.odb`` with OpenROAD's database calls (``addDiffAreaEntry``,
 ``addGateAreaEntry`` and the partial area entries, 1,298 entries in all).
-No wire or instance changed. The check then passes with no note::
+No wire or instance changed. The check then passes with no note on both,
+here on ``eco``::
 
-   PASS  antenna      1 of 1 items passed, 34 s
+   PASS  antenna      1 of 1 items passed, 40 s
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
 
@@ -128,7 +130,10 @@ No wire or instance changed. The check then passes with no note::
 reach a partition input gave the ratios of the 404 partition inputs that it
 judges (``test_mode`` reaches no gate). 19 exceed 200 on their gate area
 alone, all on Metal5, and pass only on the diffusion of the partition's
-port diodes, against required ratios of 86,600 and more.
+port diodes, against required ratios of 86,600 and more. The figures below
+are those of ``base``. On ``eco`` the same 19 inputs exceed 200 with the
+same ratios, and only two inputs far below 200 (``u_part1/bist_en`` and
+``u_part1/ctl_hold``) read other ratios.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +217,10 @@ each part joins the pin. A chip-level check that adds the block's metal of
 every layer up to the current one counts metal that is not yet joined to
 the gate, and errs on the safe side. On ``s_axis_tlast``, one of the 67
 stream inputs that have no diode, the block's metal alone then gives 210.5
-(153.3 um2 over 0.7254 um2), though the block's own check passes it.
+(152.7 um2 over 0.7254 um2), though the block's own check passes it.
 
 Not run: ``make part-views`` and ``make top-views`` as targets (their last
-steps were run by hand on the copied views), the block's ECO variant and
-its views (``views-check`` of the block read only its LEF), the top's flow
+steps were run by hand on the copied views), the block's views
+(``views-check`` of the block read only its LEF), the top's flow
 with the new copy, which would let its antenna repair see the partition's
 pins, and the stricter antenna deck on any GDS.

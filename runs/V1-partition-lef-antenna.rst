@@ -16,17 +16,20 @@ LEFs.
 V1 applied the scripts to the layout of release 1.0, rebuilt at commit
 af8a881, in a build folder of its own. The partition's views and the
 block's routed databases before and after the ECO (flow variants ``base``
-and ``eco``) were copied in. The block's views were not yet written, so its
-LEF was written from each ``6_final.odb`` with ``write_abstract_lef``, as
-``flow/laredo_ubp/views.tcl`` writes it. Commands, from the checkout's
-root, with ``$BASE`` the block's ``base`` folder (the same on ``eco``)::
+and ``eco``) were copied in. The block's LEF was written from each
+``6_final.odb`` with ``write_abstract_lef``, as ``flow/laredo_ubp/views.tcl``
+writes it, before the rebuild's own views were ready. Once they were, the
+rebuild's ``laredo_ubp.lef`` without its antenna lines equalled the one
+written here, and its other views were copied in. Commands, from the
+checkout's root, with ``$BASE`` the block's ``base`` folder (the same on
+``eco``)::
 
    openroad -no_init -python -exit scripts/lef_antenna.py $PART/6_final.odb $PART/ubp_part.lef --metal --report .../lef_antenna.tsv
    make top-part-lef
    openroad -no_init -python -exit scripts/lef_antenna.py $BASE/6_final.odb $BASE/laredo_ubp.lef --metal --report ...
-   $PYTHON_EXE scripts/check_views.py read part --lef-copy build/flow_top/part_lef/ubp_part.lef
-   $PYTHON_EXE scripts/check_views.py read top --lef $BASE/laredo_ubp.lef --steps lef
-   make views-check-bad TOP_RESULTS=$BASE
+   $PYTHON_EXE scripts/check_views.py read part --lef-copy build/flow_top/part_lef/ubp_part.lef --jobs 1
+   $PYTHON_EXE scripts/check_views.py read top --lef-copy build/flow_top/part_lef/ubp_part.lef --jobs 1
+   make views-check-bad
    signoff run signoff/laredo_ubp.toml -D part=$PART -D base=$BASE -D top=$BASE --only antenna -j 2 --out build/signoff/top_antenna_base
    signoff run signoff/laredo_ubp.toml -D part=$PART -D base=$BASE -D top=<BASE with figures> --only antenna -j 2 --out build/signoff/top_antenna
 
@@ -41,14 +44,17 @@ The tool's lines::
    check top lef antenna: PASS 223 signal pins, 140 with ANTENNAGATEAREA, 155 with ANTENNADIFFAREA, 222 with ANTENNAPARTIALMETALAREA
    VIEWS CHECK top PASS
 
-OpenROAD reads both LEFs and the copy with no warning. The block's gate
+Both levels' views pass every step of the check on ``eco`` (LEF, GDS,
+Liberty, SPEF and SDC). It ran as the ``views-check`` target runs it, but
+one session at a time, to stay within two threads. OpenROAD reads both
+LEFs and the copy with no warning. The block's gate
 and diffusion counts equal those that run R3's block gave. On ``eco`` the
 script gives every pin of the block the same figures as on ``base``.
 
 Bad inputs
 ----------
 
-``make views-check-bad`` passed. Each LEF stripped of its antenna lines
+``make views-check-bad`` passed, on ``base`` and again on ``eco``. Each LEF stripped of its antenna lines
 fails the check that reads it::
 
    check part lef antenna: FAIL 146 signal pins, 0 with ANTENNAGATEAREA, 0 with ANTENNADIFFAREA, 0 with ANTENNAPARTIALMETALAREA; 102 inputs without ANTENNAGATEAREA, such as bc_addr[0]; 43 outputs without ANTENNADIFFAREA, such as bc_ready; 145 pins without ANTENNAPARTIALMETALAREA, such as bc_addr[0]
@@ -220,7 +226,7 @@ stream inputs that have no diode, the block's metal alone then gives 210.5
 (152.7 um2 over 0.7254 um2), though the block's own check passes it.
 
 Not run: ``make part-views`` and ``make top-views`` as targets (their last
-steps were run by hand on the copied views), the block's views
-(``views-check`` of the block read only its LEF), the top's flow
+steps were run by hand on the copied views), the ``views-check`` target
+itself (its four sessions at once exceed the thread count), the top's flow
 with the new copy, which would let its antenna repair see the partition's
 pins, and the stricter antenna deck on any GDS.

@@ -47,15 +47,15 @@ The tool's lines::
 Both levels' views pass every step of the check on ``eco`` (LEF, GDS,
 Liberty, SPEF and SDC). It ran as the ``views-check`` target runs it, but
 one session at a time, to stay within two threads. OpenROAD reads both
-LEFs and the copy with no warning. The block's gate
-and diffusion counts equal those that run R3's block gave. On ``eco`` the
-script gives every pin of the block the same figures as on ``base``.
+LEFs and the copy with no warning. The block's gate and diffusion counts
+equal those that run R3's block gave. On ``eco`` the script gives every
+pin of the block the same figures as on ``base``.
 
 Bad inputs
 ----------
 
-``make views-check-bad`` passed, on ``base`` and again on ``eco``. Each LEF stripped of its antenna lines
-fails the check that reads it::
+``make views-check-bad`` passed, on ``base`` and again on ``eco``. Each LEF
+stripped of its antenna lines fails the check that reads it::
 
    check part lef antenna: FAIL 146 signal pins, 0 with ANTENNAGATEAREA, 0 with ANTENNADIFFAREA, 0 with ANTENNAPARTIALMETALAREA; 102 inputs without ANTENNAGATEAREA, such as bc_addr[0]; 43 outputs without ANTENNADIFFAREA, such as bc_ready; 145 pins without ANTENNAPARTIALMETALAREA, such as bc_addr[0]
    check part lef copy: FAIL build/views/bad/part_lef_bare.lef, 148 pins, 0 antenna lines; 145 pins with other antenna lines than build/flow/results/ihp-sg13g2/ubp_part/base/ubp_part.lef, such as bc_addr[0]; ...
@@ -209,7 +209,7 @@ Before and after
      - 0
      - 1,400, equal to the partition LEF's
    * - Block LEF, pins with gate / diffusion / metal figures
-     - 140 / 155 / 0 of 223 (run R3's block)
+     - 140 / 155 / 0 of 223 (the rebuild's own top-views)
      - 140 / 155 / 222
    * - Block's antenna check
      - PASS with a note: inputs of ``ubp_part`` not checked

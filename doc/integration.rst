@@ -885,8 +885,9 @@ this chapter was written:
        200 on their gate area alone (up to 1,426 at ``u_part1/scan_in[1]``,
        on Metal5) and pass on the diffusion of the partition's port diodes.
        The block has not been built again with the new LEF. The stricter
-       antenna probe of the block's GDS lists one net with a ratio of 200.7
-       against 200, which the sign-off tool's notes allow.
+       antenna probe of the block's GDS lists one net in the spine with a
+       ratio of 200.7 against 200, which the sign-off tool's notes allow
+       (again in run V1), and no net into a partition input.
    * - Cell count
      - 126,116 placed cells against the specification's estimate of about
        86,000 (README).

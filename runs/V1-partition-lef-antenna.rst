@@ -189,9 +189,15 @@ passes with the new copy on the unchanged database (``--only macros``,
 ``PASS  macros       11 of 11 items passed, 53 s``), so the copy can
 stand before the block is built again.
 
-No fix at the top is needed for these nets, and none is proposed. The
-stricter antenna deck of the sign-off tool's notes, which counts only
-diodes, was not run on the merged GDS of this layout.
+The stricter antenna deck of the sign-off tool's notes, which counts only
+diodes and reads the merged GDS flat, partitions included, ran on the
+``eco`` GDS in 19 minutes. It lists one net, with two gates in the spine at
+(2,924.3, 1,047.8) and (2,924.6, 1,049.5) um, at a cumulative ratio of
+200.68 against 200 (Metal2 199.73, Metal1 0.95), which the tool's notes
+allow up to 220. That is the net of 200.7 that the probe of release 1.0
+found before. No net into a partition input is listed.
+
+No fix at the top is needed for these nets, and none is proposed.
 
 Before and after
 ----------------
@@ -229,4 +235,4 @@ Not run: ``make part-views`` and ``make top-views`` as targets (their last
 steps were run by hand on the copied views), the ``views-check`` target
 itself (its four sessions at once exceed the thread count), the top's flow
 with the new copy, which would let its antenna repair see the partition's
-pins, and the stricter antenna deck on any GDS.
+pins, and the stricter antenna deck on the partition's own GDS.

@@ -1,7 +1,10 @@
 # laredo_ubp sign-off configuration
 include = "signoff/laredo_ubp.limits.toml"
 design = "design.json"
-# Longer time-outs for the kit's extra DRC rules, which took 2 h 35 min in run R1
+# Patience 3 stopped the kit's extra DRC rules (sg13g2_maximal.drc, flat on
+# one thread) after 180 minutes on a loaded machine. The slowest complete
+# run on the block took 9,300 s (run R1), so 5 gives them 300 minutes, about
+# twice that. The mutant proofs keep fixed limits whatever the value (run M1).
 patience = 5
 
 # The block's layout is the ECO variant of the flow (eco); synthesis and

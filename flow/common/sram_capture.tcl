@@ -65,6 +65,17 @@ proc place_capture_flops {label keepout_um} {
         set y [expr {[$box yMax] + $keepout}]
       }
       $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+
+      # Give the moved flop the twin of twice the drive, since its output
+      # now crosses the block to the logic. Run P20's sg13g2_sdfrbpq_1 drove
+      # 0.2 pF there with a 1.3 ns edge.
+      set weaker [[$flop getMaster] getName]
+      if {[string match *_1 $weaker]} {
+        set stronger_master [[ord::get_db] findMaster [string range $weaker 0 end-2]_2]
+        if {$stronger_master ne "NULL"} {
+          $flop swapMaster $stronger_master
+        }
+      }
       incr moved_flops
     }
   }

@@ -90,7 +90,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 
 # finishing
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows are
-# filled with plain fill cells. The GDS takes the partition's own layout.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-PART_GDS ?= $(PART_VIEWS)/6_final.gds
+# filled with plain fill cells of every size. The GDS takes the partition's
+# own layout without its copies of the kit's cells (rule top-part-gds).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+PART_GDS ?= $(WORK_HOME)/part_gds/ubp_part.gds
 export ADDITIONAL_GDS += $(PART_GDS)

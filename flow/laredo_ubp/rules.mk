@@ -10,13 +10,20 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/laredo_ubp/eco
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/laredo_ubp/eco
 TOP_OPENROAD = openroad -no_init -threads $(TOP_THREADS) -exit
 
-.PHONY: top-signoff-run top-signoff-release top-eco-spef top-eco top-part-lef top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
+.PHONY: top-signoff-run top-signoff-release top-eco-spef top-eco top-part-lef top-part-gds top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-finish top-views top-check-floorplan top-check-route top-check-floorplan-bad part-check-floorplan top-early top-image top-route-image top-signoff top-clean top-clean-cts
 
 # partition LEF for the top, without its Metal5 obstructions
 TOP_PART_LEF = $(TOP_WORK)/part_lef/ubp_part.lef
 top-part-lef:
 	mkdir -p $(dir $(TOP_PART_LEF))
 	python3 flow/laredo_ubp/part_lef.py $(PART_VIEWS)/ubp_part.lef $(TOP_PART_LEF) --drop-layer Metal5
+
+# partition GDS for the block's merge, without its copies of the kit's cells
+TOP_PART_GDS = $(TOP_WORK)/part_gds/ubp_part.gds
+top-part-gds:
+	@test -n "$(PYTHON_EXE)" || { echo "top-part-gds: PYTHON_EXE is not set, so KLayout cannot read the GDS"; exit 1; }
+	mkdir -p $(dir $(TOP_PART_GDS))
+	$(PYTHON_EXE) flow/laredo_ubp/part_gds.py $(PART_VIEWS)/6_final.gds $(TOP_PART_GDS)
 
 top-synth: sram-libs top-part-lef
 	$(TOP_FLOW) synth
@@ -41,7 +48,7 @@ top-route: sram-libs top-part-lef
 	$(TOP_FLOW) route
 
 # GDS merged with the partitions' and the SRAMs' layouts
-top-finish: sram-libs top-part-lef
+top-finish: sram-libs top-part-lef top-part-gds
 	$(TOP_FLOW) finish
 
 # Repair the routed top on its sign-off extraction, route it again and
@@ -52,12 +59,12 @@ top-eco-spef: top-finish
 	signoff run signoff/laredo_ubp.toml -D base=$(TOP_BASE) -D top=$(TOP_BASE) -D part=$(PART_VIEWS) --only parasitics --out $(TOP_ECO_SPEF)
 	ls $(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SPEF)/parasitics/fast_1p32V_m40C.spef
 
-top-eco: top-eco-spef
+top-eco: top-eco-spef top-part-gds
 	mkdir -p $(TOP_RESULTS)
 	set -o pipefail; TOP_RESULTS=$(TOP_BASE) ECO_RESULTS=$(TOP_RESULTS) ECO_SPEF_DIR=$(TOP_ECO_SPEF)/parasitics \
 	  PART_VIEWS=$(PART_VIEWS) ECO_THREADS=$(TOP_ECO_THREADS) TOP_FLOW_DIR=$(CURDIR)/flow/laredo_ubp \
 	  FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	  TOP_SDC_FILE=$(CURDIR)/constraints/laredo_ubp_flow.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  TOP_SDC_FILE=$(CURDIR)/constraints/laredo_ubp_flow.sdc FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  openroad -no_init -threads $(TOP_ECO_THREADS) -exit flow/laredo_ubp/eco.tcl 2>&1 | tee $(TOP_RESULTS)/eco.log
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc

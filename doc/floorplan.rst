@@ -81,6 +81,9 @@ takes 280.96 um.
    * - Band between the macro rows
      - 626.58 um
      - 1,009.26 - 2 x 191.34
+   * - Utilization, routed
+     - 53.1%
+     - (390,461 + 600,410) / (1,849.92 x 1,009.26), run P20
 
 Release 1.0's partition was 1,873.44 x 1,020.60 um, with a routed cell
 area of 440,738 um2 at 55.0% (run R1). When the routed cell area changes

@@ -3,10 +3,13 @@
 # Synthesis maps most flops to the twin without Q_N and puts an inverter
 # after Q where the logic wants the complement. Such a flop is replaced by
 # the twin with Q_N, of the same name, place and connections, and Q_N takes
-# the inverter's loads. The twins differ in area by exactly one inv_1. The
-# flops that capture a macro's output keep their inverter, since they are
-# moved to the macro's pins before the tree, and a Q_N there drove 200 fF of
-# wire to the logic with a 1 ns edge (run P18).
+# the inverter's loads. The twins differ in area by exactly one inv_1. An
+# inverter with more than three loads stays, since the repair sizes it for
+# its net and a flop's Q_N cannot be sized so: the Q_N of u_bcrx.read_ptr_q
+# drove a fanout tree of 99 fF at its root with a 0.63 ns edge (run P21).
+# So do the flops that capture a macro's output, since they are moved to
+# the macro's pins before the tree, and a Q_N there drove 200 fF of wire to
+# the logic with a 1 ns edge (run P18).
 proc macro_output {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -40,6 +43,13 @@ proc fold_flop_inverters {} {
     set output [[$inverter findITerm Y] getNet]
     if {$input eq "NULL" || $output eq "NULL"} continue
     if {[$input isSpecial] || [$input isDoNotTouch] || [$output isDoNotTouch]} continue
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 3} continue
 
     # find a flop of the first kind driving the inverter from Q
     set flop ""

@@ -149,8 +149,12 @@ Inverters after flops
    replacement, ``flop_qn.tcl`` gives each such flop its twin with ``Q_N``
    (``sg13g2_sdfrbp``), with the same name, place and connections, and
    moves the inverter's loads to ``Q_N``. The twins differ in area by
-   exactly one ``sg13g2_inv_1``, so the area is unchanged and 634
-   inverters go in each partition (run P17).
+   exactly one ``sg13g2_inv_1``, so the area is unchanged. Two kinds of
+   inverter stay, because a flop's ``Q_N`` cannot be sized for a heavy net
+   as the repair sizes an inverter: one with more than three loads (run
+   P21), and one after a flop that captures an SRAM's read data, which is
+   moved to the macro's pin and drives its logic across the partition (run
+   P18). Of the partition's 634 such inverters, 468 go (run P22).
 Dummy loads
    The tree builder adds inverters as dummy loads to even out short
    branches (199 in the partition of release 1.0). Both levels build their

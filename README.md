@@ -11,6 +11,69 @@ partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
 ![Routed block, runs R2 and R3](runs/top_route.png)
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the area and power that release 1.0 spent on cells
+that no function needs, and gives the area back in the outline. It is not
+released: no `make signoff` from an empty build has run at its commit yet,
+and the block's trial still misses setup and clock slew. Release 1.0 below
+stays the delivered layout. The figures of 1.1 come from the trial runs
+named in each row (runs/), on the flow of the commit that each record
+names.
+
+| Figure | Release 1.0 (runs R3, B1) | Release 1.1 so far |
+|---|---|---|
+| Placed cells, partition | 24,978 | 21,309 (P22) |
+| Placed cells, top | 26,204 | 23,388 (T11) |
+| Placed cells, block (goal at most 100,000) | 126,116 | 108,180 (P20 and T11; miss) |
+| Tie cells, partition | 3,479 | 546 (P22) |
+| Cell area, partition | 440,738 um2 | 390,132 um2 (P22) |
+| Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 |
+| Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 (T11) |
+| Partition utilization, routed | 55.0% | 53.1% (P22) |
+| Power at the peak window, partition | 30.71 mW | 25.57 mW (P22) |
+| Power at the peak window, block (goal 15% below) | 147.54 mW | 121.43 mW, 17.7% below (T11 on P20's partition of 25.46 mW) |
+| Clock network power, block | 56.57 mW | 29.25 mW (T11, `make power-groups`) |
+| Setup, partition / block | +0.258 / +0.559 ns | +0.260 ns (P22) / -0.245 ns (T11; miss) |
+| Hold, partition / block | +0.005 / +0.076 ns | +0.036 ns (P22) / +0.079 ns (T11) |
+| Clock slew at the block's clock pins | met | 16 of 3,051 pins at up to 172 ps against 150 (T11; miss) |
+| Static IR drop at the workload's power, block | 0.392% VDD (R3) | 0.286% worst rail (T11) |
+| Flat timing, both levels | +0.285 / +0.007 ns | not run |
+
+What changed, and why, is in the floorplan chapter ("Size", "Cell count",
+"Partition clock tree", "SRAM clock lead", "Derivation of the die") and
+in runs P16 to P22, T11, B1 (the baseline census and power by group), D1
+(the block's DRC time) and V1 (antenna figures in both LEFs). Open in 1.1:
+
+- The block's setup miss of T11 is a path through 41 `rebuffer*` cells
+  in a row that the setup repair strung on it. Removing such chains is the
+  next fix. Its clock slew misses are two top leaves that span up to
+  1,279 um; the flow now keeps the larger leaf cell there.
+- 108,180 placed cells against the goal of 100,000. Most of the rest are
+  buffers that the kit's fanout limit of 8 needs, and delay cells at the
+  SRAM data inputs, whose 0.3 ns clock budget leaves the write side little
+  lead.
+- The block's mutant row is open as in 1.0, now with a `tool:` reason:
+  signoff 1.6d gives the mutant proofs fixed CPU limits that `patience`
+  does not raise (run M1). `make mutant-proof` proves the `config_q`
+  mutant equivalent. `make mutant-assert`, the SRAM wrapper's assertion
+  run on the `A_BIST_EN` mutant, fails as a listed miss, since no run
+  issues an access in that cycle.
+- `patience = 5` in the block's configuration gives the kit's extra DRC
+  rules 300 minutes, about twice the slowest complete run on the block
+  (9,300 s, run R1). The merge without the partition's copies of the kit's
+  cells and the fill of all four sizes, which cut the deck by 43% up to
+  its latch-up rules in run D1, have not yet been through a whole block
+  DRC run.
+- No DRC, LVS, netlist simulation, flat timing or UPF check has run on the
+  1.1 block yet.
+
+You can build release 1.0 again from its commit with `git checkout
+3192e30` (or 0d3844f, whose build inputs are the same) and `make signoff`
+in a fresh clone with an empty build/.
+
+## Release 1.0: the closure run of record
+
 The closure run of record is run R3 (runs/R3-closure-run.rst): `make
 signoff` as one command from a fresh clone of commit 0d3844f with build/
 linked to a new, empty folder, at fixed thread counts. It built the layout
@@ -50,7 +113,7 @@ targets that R3's `make signoff` ran on its final netlists, named in
 runs/R3-closure-run.rst; R2's runs gave the same figures. The isolation and
 BIST records are R2's, on the same netlists.
 
-## Release 1.0
+### Verdicts and delivery of 1.0
 
 Version 1.0 is the layout of run R2, built by `make signoff` from commit
 3192e30. The release bars (`signoff run --release`) were applied to that
@@ -89,11 +152,13 @@ Open in this release:
 - Hold at the fast corner is met with almost no margin: +0.007 ns flat and
   +0.005 ns in the partition's own sign-off, both at SRAM write-data inputs.
 - 126,116 placed cells against the specification's about 86,000.
-- The block's LEF as run R3 wrote it carries no antenna figures. From the
-  commit after R3, `make top-views` adds each pin's gate and diffusion
-  area (`scripts/lef_antenna.py`, checked by `make views-check`), though not
-  the metal inside the block. No chip-level connection to the supply taps
-  or route over the block has been tried.
+- The block's LEF as run R3 wrote it carries no antenna figures. Later
+  commits make `make part-views` and `make top-views` give both levels'
+  LEFs each pin's gate and diffusion area and the metal and cut area of its
+  net by layer (`scripts/lef_antenna.py`, checked by `make views-check`,
+  run V1), and the top's copy of the partition LEF keeps them. No
+  chip-level connection to the supply taps or route over the block has
+  been tried.
 - Sign-off treats the kit's SRAM as a black box. A release run that checked
   inside the partitions by mistake reported 16,384 Metal1 pin markers off
   the drawing grid. They are the 256 pin boxes of the kit's bit-line driver
@@ -120,7 +185,10 @@ rebuilds both levels from the checkout to GDS and their hand-off views, runs
 block, both with `--record`, and then the project's own checks on the final
 netlists (`SIGNOFF_SCRIPTS` in the Makefile: netlist simulations, flat
 timing, UPF, IR budget and maps, view read-back, SRAM model, routed
-floorplan checks, SRAM read-data loads). It stays out of CI. Run R2 took
+floorplan checks, SRAM read-data loads, cell census and power by group,
+and the mutant stand-ins). Since `make mutant-assert` fails as a listed
+miss, `make signoff` ends with `make signoff: failed: mutant-assert` even
+when every other step passes. It stays out of CI. Run R2 took
 about four hours on 15 cores, of which about two and a half were one file
 of the kit's extra DRC rules in the block's sign-off; run R3 took 3 hours
 15 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
@@ -142,6 +210,9 @@ must start after its level's recorded run. Other targets:
 | `make views-check`, `make views-check-bad`, `make views-compare` | Every hand-off view read back by the tool that uses it, three broken views, and the partition's Liberty against flat timing at its ports |
 | `make sram-read-load`, `make sram-read-load-bad` | Every SRAM read-data net of the top within 80% of its limit on the sign-off extraction of the routed base (before the ECO), and a lowered limit that must fail |
 | `make sram-model-check`, `make sram-model-check-bad` | The project's SRAM model against the kit's on random traffic, and a planted difference |
+| `make census`, `make power-groups`, `make power-groups-bad` | Placed cells of both levels by class and by the step that inserted them, and power by group at the peak window from each level's sign-off run, held to sign-off's totals, with a doctored case |
+| `make mutant-proof`, `make mutant-proof-bad`, `make mutant-assert` | The project's stand-ins for two block mutants that sign-off leaves open (run M1); `mutant-assert` fails, as a listed miss |
+| `make top-part-gds` | The partition's GDS for the block's merge, without its copies of the kit's cells (run D1) |
 | `python3 scripts/gen_cases.py` | Regenerates the testbench's expected data in tests/cases |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,

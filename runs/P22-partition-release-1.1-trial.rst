@@ -63,6 +63,18 @@ The routed clock report on the slow extraction (``flow/ubp_part/clock_report.tcl
 Whole sign-off run
 ------------------
 
-``signoff run signoff/ubp_part.toml -D part=build/links/p22 -j 5`` (without
-``--record``) was started after these figures. Run P21's whole run, on the
-layout before this one, passed every check but setup and ``record``.
+``signoff run signoff/ubp_part.toml -D part=build/links/p22 -j 5``, without
+``--record``, on the same layout::
+
+   FAIL  record       17 of 20 items passed, 0 s
+         fail cell_area_um2: 3.9013e+05, recorded as 4.4074e+05 (within 8.81e+03)
+         fail power_mw: 25.565, recorded as 30.713 (within 0.614)
+         fail wire_length_um: 1.397e+06, recorded as 1.4292e+06 (within 2.86e+04)
+   SIGNOFF FAIL ubp_part (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the layout passed, DRC, LVS, equivalence, antennas, IR drop,
+netlist simulations and mutants among them. ``record`` compares the figures
+with release 1.0's in runs/signoff.csv, and the recovered area and power
+are exactly what moved; the recorded run of release 1.1 (``make signoff``
+with ``--record``) writes them anew. P22 is the partition on which the
+block's next trial is to be built.

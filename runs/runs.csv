@@ -42,5 +42,5 @@ P17,ubp_part,routed (inverters folded into Q_N; tree of buf_4),func,-0.139,-0.28
 P18,ubp_part,routed (buf_8 tree with buf_4 leaves; outline 1853.44 x 1016.82),func,0.036,0,-0.034,0,0 (router; deck not run),53.0,388654,P18-outline-1017.rst
 P20,ubp_part,routed (kept outline 1853.76 x 1016.82; capture flops keep their inverter),func,-0.005,-0.005,0.037,0,0 (router; deck not run),53.1,390461,P20-outline-kept.rst
 P21,ubp_part,routed and whole sign-off (capture flops of twice the drive),func,-0.083,-0.152,0.031,0,0 (sign-off decks),53.1,390290,P21-capture-drive.rst
-P22,ubp_part,routed (release 1.1 trial: folds of at most three loads),func,0.260,0,0.036,0,0 (router; see record),53.1,390132,P22-partition-release-1.1-trial.rst
+P22,ubp_part,routed and whole sign-off (release 1.1 trial: folds of at most three loads),func,0.260,0,0.036,0,0 (sign-off decks),53.1,390132,P22-partition-release-1.1-trial.rst
 T11,laredo_ubp,routed and incremental ECO on P20 (release 1.1 trial),func,-0.245,-0.245,0.079,0,0 (router; deck not run),not read,415227,T11-block-release-1.1-trial.rst

@@ -35,6 +35,7 @@ names.
 | Power at the peak window, block (goal 15% below) | 147.54 mW | 121.43 mW, 17.7% below (T11 on P20's partition of 25.46 mW) |
 | Clock network power, block | 56.57 mW | 29.25 mW (T11, `make power-groups`) |
 | Setup, partition / block | +0.258 / +0.559 ns | +0.260 ns (P22) / -0.245 ns (T11; miss) |
+| Partition sign-off, whole run | SIGNOFF PASS (R3) | every check passed but `record`, whose figures are 1.0's (P22, without `--record`) |
 | Hold, partition / block | +0.005 / +0.076 ns | +0.036 ns (P22) / +0.079 ns (T11) |
 | Clock slew at the block's clock pins | met | 16 of 3,051 pins at up to 172 ps against 150 (T11; miss) |
 | Static IR drop at the workload's power, block | 0.392% VDD (R3) | 0.286% worst rail (T11) |

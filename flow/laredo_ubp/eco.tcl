@@ -132,6 +132,10 @@ split_clock_fanout eco
 # margins are small, since the parasitics are the sign-off ones.
 repair_design -slew_margin 20 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+# remove the chains of rebuffer* cells that the repair may string on side
+# branches (post_cts.tcl, run T11)
+source [file join $::env(TOP_FLOW_DIR) .. common rebuffer_chains.tcl]
+remove_rebuffer_chains
 # Hold the nets of the signal ports while hold is repaired. The south ports
 # reach the spine over the partitions on TopMetal1 alone, and a hold buffer
 # that the repair put on scan_in[9] there was legalized 638 um away, so that

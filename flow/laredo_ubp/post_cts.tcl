@@ -32,8 +32,20 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
-# repair setup, then hold with the flow's margin
-repair_timing_helper -setup
+# Repair setup, then hold with the flow's margin. The setup repair of run
+# T11 strung chains of up to 41 rebuffer* cells on side branches of the
+# paths that it repaired, until a branch with 4 ns of slack became the worst
+# path (-1.16 ns here, -0.245 ns at sign-off). The chains are removed after
+# each of two setup rounds (flow/common/rebuffer_chains.tcl); on T11's
+# database that took the worst slack from -1.16 to -0.08 ns.
+source [file join $::env(TOP_FLOW_DIR) .. common rebuffer_chains.tcl]
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing_helper -setup
+  if {[remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+  }
+  report_worst_slack -max
+}
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

@@ -6,9 +6,12 @@
 # worst. A buffer in such a chain drives exactly one pin, of another buffer
 # of the chain or of the chain's end. This procedure finds each run of at
 # least min_len such buffers (names starting with prefix), and removes them
-# with remove_buffers, named one by one: with an empty argument that command
-# strips every buffer of the design, the clock tree too, so it is called
-# only with a non-empty list. Returns the number of buffers removed.
+# with remove_buffers, named one by one, except its first and its last
+# buffer. The last one drives the chain's real load, which may be large: in
+# run T12, removing whole chains after global route left an xnor2_1 driving
+# 0.35 pF (-3.84 ns). With an empty argument remove_buffers strips every
+# buffer of the design, the clock tree too, so it is called only with a
+# non-empty list. Returns the number of buffers removed.
 
 proc rebuffer_chain_single_load {inst} {
   # the output net's only sink pin, or "" when it has none or several
@@ -69,10 +72,12 @@ proc remove_rebuffer_chains {{prefix rebuffer} {min_len 3}} {
     if {[llength $chain] >= $min_len} {
       incr chains
       if {[llength $chain] > $longest} { set longest [llength $chain] }
-      lappend names {*}$chain
+      # keep the head, which isolates the driver, and the tail, which drives
+      # the chain's real load
+      lappend names {*}[lrange $chain 1 end-1]
     }
   }
-  puts "rebuffer chains: $chains chains of $min_len or more ${prefix}* buffers, [llength $names] buffers, longest $longest"
+  puts "rebuffer chains: $chains chains of $min_len or more ${prefix}* buffers, longest $longest, [llength $names] buffers between their ends removed"
   if {[llength $names] > 0} {
     remove_buffers {*}$names
   }

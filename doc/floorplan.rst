@@ -159,6 +159,17 @@ Dummy loads
    The tree builder adds inverters as dummy loads to even out short
    branches (199 in the partition of release 1.0). Both levels build their
    trees with ``-dont_use_dummy_load``.
+Chains of repair buffers
+   The setup repair of the top strings ``rebuffer*`` buffers, each driving
+   one pin of the next, on side branches of the paths that it repairs,
+   until such a branch becomes the worst path: 41 in a row between two
+   gates 22 um apart cost run T11 its setup. ``rebuffer_chains.tcl``
+   removes the buffers between the first and the last of every such run of
+   three or more, after each setup repair of the top (two rounds after the
+   tree, after global route, in the ECO). The last buffer drives the
+   chain's real load and the first keeps the driver's, so both stay (run
+   T12). The partition's repair makes no such chains (14 ``rebuffer*``
+   cells in P22, none in a run), so its flow does not call it.
 
 SRAM placement
 ~~~~~~~~~~~~~~

@@ -86,7 +86,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
 # routing, Metal2 to TopMetal1 for signals
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+# post_grt.tcl repairs on the global route in place of the flow's step,
+# whose incremental route may not end with any overflow, then the antennas
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 
 # finishing
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows are

@@ -88,7 +88,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
 # post_grt.tcl repairs on the global route in place of the flow's step,
 # whose incremental route may not end with any overflow, then the antennas
+# and after it the antennas (antennas.tcl): the flow's own antenna repair
+# would come first, and repair_design after it stopped on EST-0104
+# (inconsistent parasitics state) in the release run of 1.1.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 
 # finishing

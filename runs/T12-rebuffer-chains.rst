@@ -81,5 +81,19 @@ the repair and the end of the stage: the antenna repair put 91 jumpers and
 path read -1.81 ns at global route and -0.245 ns at sign-off after the
 ECO.
 
+A third run from the tree stage's database of the second (commit 7a1d78d)
+repairs on the global route in the project's own hook
+(``post_grt.tcl``) instead of the flow's step, and the antenna repair
+follows it: the release run of 1.1 had stopped twice there (GRT-0232 on
+one-track overflows in the flow's incremental route, then EST-0104 in
+``repair_design`` after the flow's antenna repair; runs/R4-release-1.1.rst).
+Its log::
+
+   rebuffer chains: 6 chains of 3 or more rebuffer* buffers, longest 35, 69 buffers between their ends removed
+   global route: 0 overflowed cells after repair_design
+   global route: 0 overflowed cells after repair_timing
+   worst slack max -0.34
+   worst slack min 0.10
+
 Not run on T12: detailed routing, the ECO and sign-off. The next block is
-built by the release run from an empty build.
+built by the release run.

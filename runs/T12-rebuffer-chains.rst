@@ -95,5 +95,14 @@ Its log::
    worst slack max -0.34
    worst slack min 0.10
 
+``make top-check-floorplan`` on T12's placed top (the same placement in
+all three runs)::
+
+   check aspect_ratio: PASS die 3737.52 x 2491.02 um, 1.500:1
+   check channels: PASS 30.00 um, 30.00 um
+   check supply_taps: PASS 15 taps of VDD, VDD_BP, VSS
+   check scan_chains: PASS 3 chains (8: 1477, 9: 1478, 10: 96), 3051 scan flops
+   FLOORPLAN CHECK PASS
+
 Not run on T12: detailed routing, the ECO and sign-off. The next block is
 built by the release run.

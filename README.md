@@ -15,46 +15,51 @@ partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
 Release 1.1 recovers the area and power that release 1.0 spent on cells
 that no function needs, and gives the area back in the outline. It is not
-released: no `make signoff` from an empty build has run at its commit yet,
-and the block's trial still misses setup and clock slew. Release 1.0 below
-stays the delivered layout. The figures of 1.1 come from the trial runs
-named in each row (runs/), on the flow of the commit that each record
-names.
+released yet. Its release run R4 (runs/R4-release-1.1.rst), `make signoff`
+from an empty build, signed the partition off at 1.1, also under the
+release bars; the block's flow stopped three times at global route in that
+run, and the block of 1.1 is being built again in it from commit a0c6268.
+Until it has passed its sign-off, release 1.0 below stays the delivered
+layout. Block figures in the table come from trial run T11 on an earlier
+partition (P20), and say so.
 
-| Figure | Release 1.0 (runs R3, B1) | Release 1.1 so far |
+| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Release 1.1 |
 |---|---|---|
-| Placed cells, partition | 24,978 | 21,309 (P22) |
-| Placed cells, top | 26,204 | 23,388 (T11) |
+| Partition sign-off | SIGNOFF PASS, release bars PASS | SIGNOFF PASS (29 passed), release bars SIGNOFF PASS (30 passed) (R4, commit 7a1d78d) |
+| Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | not run on 1.1 yet |
+| Placed cells, partition | 24,978 | 21,309 (P22, the same flow as R4's partition) |
+| Placed cells, top | 26,204 | 23,388 (T11, before the removal of rebuffer chains) |
 | Placed cells, block (goal at most 100,000) | 126,116 | 108,180 (P20 and T11; miss) |
 | Tie cells, partition | 3,479 | 546 (P22) |
-| Cell area, partition | 440,738 um2 | 390,132 um2 (P22) |
-| Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 |
-| Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 (T11) |
+| Cell area, partition | 440,738 um2 | 390,531 um2 (R4) |
+| Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 (R4) |
+| Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 (T11; `make top-check-floorplan` passed on T12's placed top) |
 | Partition utilization, routed | 55.0% | 53.1% (P22) |
-| Power at the peak window, partition | 30.71 mW | 25.57 mW (P22) |
+| Power at the peak window, partition | 30.71 mW | 25.59 mW, 16.7% below (R4) |
 | Power at the peak window, block (goal 15% below) | 147.54 mW | 121.43 mW, 17.7% below (T11 on P20's partition of 25.46 mW) |
 | Clock network power, block | 56.57 mW | 29.25 mW (T11, `make power-groups`) |
-| Setup, partition / block | +0.258 / +0.559 ns | +0.260 ns (P22) / -0.245 ns (T11; miss) |
-| Partition sign-off, whole run | SIGNOFF PASS (R3) | every check passed but `record`, whose figures are 1.0's (P22, without `--record`) |
-| Hold, partition / block | +0.005 / +0.076 ns | +0.036 ns (P22) / +0.079 ns (T11) |
-| Clock slew at the block's clock pins | met | 16 of 3,051 pins at up to 172 ps against 150 (T11; miss) |
+| Setup, partition / block | +0.258 / +0.559 ns | +0.237 ns (R4) / -0.245 ns (T11, a chain of 41 rebuffer cells, now removed by the flow; run T12) |
+| Hold, partition / block | +0.005 / +0.076 ns | +0.051 ns (R4) / +0.079 ns (T11) |
+| Clock slew at the block's clock pins | met | 16 of 3,051 pins at up to 172 ps against 150 (T11; leaves over 300 um now keep the larger cell) |
 | Static IR drop at the workload's power, block | 0.392% VDD (R3) | 0.286% worst rail (T11) |
-| Flat timing, both levels | +0.285 / +0.007 ns | not run |
+| Flat timing, both levels | +0.285 / +0.007 ns | not run on 1.1 |
 
 What changed, and why, is in the floorplan chapter ("Size", "Cell count",
 "Partition clock tree", "SRAM clock lead", "Derivation of the die") and
-in runs P16 to P22, T11, B1 (the baseline census and power by group), D1
-(the block's DRC time) and V1 (antenna figures in both LEFs). Open in 1.1:
+in runs P16 to P22, T11, T12, B1 (the baseline census and power by
+group), D1 (the block's DRC time), V1 (antenna figures in both LEFs) and
+R4. Open in 1.1:
 
-- The block's setup miss of T11 is a path through 41 `rebuffer*` cells
-  in a row that the setup repair strung on it. Removing such chains is the
-  next fix. Its clock slew misses are two top leaves that span up to
-  1,279 um; the flow now keeps the larger leaf cell there.
-- 108,180 placed cells against the goal of 100,000. Most of the rest are
-  buffers that the kit's fanout limit of 8 needs, and delay cells at the
-  SRAM data inputs, whose 0.3 ns clock budget leaves the write side little
-  lead.
-- The block's mutant row is open as in 1.0, now with a `tool:` reason:
+- The block of 1.1 has not passed its sign-off: R4 is building it. The
+  flow now removes the chains of `rebuffer*` cells that the top's setup
+  repair strings (T11's setup miss; run T12), and repairs at global route
+  in its own hook, whose last full route must end without overflow (R4's
+  first three starts).
+- 108,180 placed cells against the goal of 100,000 (one attempt, T11).
+  Most of the rest are buffers that the kit's fanout limit of 8 needs, and
+  delay cells at the SRAM data inputs, whose 0.3 ns clock budget leaves
+  the write side little lead.
+- The block's mutant row is open as in 1.0, with a `tool:` reason:
   signoff 1.6d gives the mutant proofs fixed CPU limits that `patience`
   does not raise (run M1). `make mutant-proof` proves the `config_q`
   mutant equivalent. `make mutant-assert`, the SRAM wrapper's assertion

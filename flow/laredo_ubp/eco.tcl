@@ -154,6 +154,48 @@ foreach net $port_nets {
   $net setDoNotTouch 0
 }
 
+# A driver that is still over its slew limit on the sign-off parasitics
+# after repair_design gets a buffer beside it for all its loads. In the
+# release run R4 an sg13g2_a221oi_1, which has no larger size, drove 262 um
+# to one load with a 2.65 ns edge against 2.51 ns, and repair_design left
+# it. Ports are left to the port buffers.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_buffers 0
+set seen [dict create]
+foreach name [eco_slew_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $seen $net_name]} continue
+  dict set seen $net_name 1
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    lappend loads $load
+  }
+  if {[llength $loads] == 0} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr slew_buffers
+  puts "eco: slew at $name, sg13g2_buf_4 inserted for [llength $loads] loads of $net_name"
+}
+puts "eco: $slew_buffers slew buffers inserted"
+
 # The nets that the repair made have no sign-off parasitics, and a wire
 # buffer of run T8 drove 0.18 pF to an SRAM input with a 1.5 ns edge. Repair
 # slew and load once more on the flow's raised estimate, for those nets

@@ -128,7 +128,9 @@ First review
        sources, at the peak workload's power: partition 0.127% on VDD_BP,
        block 0.392% on VDD, 0.236% on VDD_BP and 0.323% on VSS (release
        run R2); both levels added at 1.25 times that power, at most 0.559%
-       (``make ir-budget``)
+       (``make ir-budget``). On release 1.1's smaller outline, with the taps
+       and sources moved with the die: block 0.285% at worst (release run
+       R4, sign-off's ir check), and ``make ir-budget`` passed there
 
 The reviewers also found three figures unset, now in the specification: the
 shift from the weighted term to the 32-bit sum (specification, "Interpolation,

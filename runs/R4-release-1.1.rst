@@ -70,3 +70,136 @@ Its figures (runs/signoff.csv): 390,531 um2 of cells, 1,884,940 um2 of
 die, 25.594 mW at the peak window, setup +0.237 ns, hold +0.051 ns,
 1,396,290 um of wire. The release run's DRC took 870 s and its mutant
 check 1,163 s, with 26 of 30 caught as in 1.0.
+
+Block, start 4
+--------------
+
+Start 4 ran the block's flow from synthesis to views, and the block's
+whole sign-off run (recorded, ``-j 6``). At global route the hook's
+incremental route again ended with overflow (GRT-0115, twice), and the
+full route after the repair ended with none (Metal2 to TopMetal1, 0
+overflow in every layer); the worst estimated slack was then -0.46 ns. The
+ECO read the sign-off extraction at setup +0.310 ns and hold +0.042 ns
+before its repair, inserted 3 buffers for slew and 15 hold cells, and
+removed no rebuffer chain. Sign-off's lines::
+
+   FAIL  electrical   25 of 28 items passed, 214 s
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst _22769_/B2 2.648 ns (at most 2.507), _22768_/Y 2.647 ns (at most 2.507)
+   PASS  slack        60 of 60 items passed, 215 s
+   PASS  clocks       24 of 24 items passed, 612 s
+   PASS  lvs          11 of 11 items passed, 939 s
+   PASS  ir           3 of 3 items passed, 1002 s
+   OPEN  mutants      1 of 2 items passed, 1916 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2600 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL laredo_ubp (not signed off): 28 passed; failed: electrical; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Figures (runs/signoff.csv of the clone): die 3,737.52 x 2,491.02 um
+(9.310 mm2), 411,925 um2 of top cells, 120.15 mW at the peak window
+(18.6% below 1.0's 147.54 mW), setup +0.371 ns, hold +0.080 ns (fast
+corner), clock slew 121 ps at worst, IR drop 0.285%, 2,243,294 um of wire.
+
+The one failing net is ``_04644_``: an ``sg13g2_a221oi_1`` at (2,109.6,
+1,266.3) um drives one pin 262 um east; the kit has no larger
+``a221oi``, and the ECO's ``repair_design`` left the net. The extra DRC
+rules took 2,600 s, against 7,111 s in R3 and 9,300 s in R1, after the
+partition GDS without the kit's cells and the fill of all four sizes (run
+D1); the 300 minutes that ``patience = 5`` allows leave a margin of about
+seven times. The mutant row is the same as in 1.0 and in run M1, with the
+same tool limits: the ``tool:`` row was tried again here and stays.
+
+runs/signoff.csv now holds the figures that R4's two recorded runs wrote:
+the partition's of release 1.1, and the block's of R4's layout, which
+failed its sign-off.
+
+Project scripts
+---------------
+
+``make signoff`` then ran every target of ``SIGNOFF_SCRIPTS`` on R4's
+final netlists::
+
+   netlist simulations passed
+   check func/slow insertion: PASS 3.829 ns, at most 5.1 ns
+   check func/slow spread: PASS 0.691 ns, at most 0.8 ns
+   check func/slow sram_balance: PASS 0.261 ns, at most 0.3 ns
+   check func/slow setup: PASS 0.261 ns, at least 0.0 ns, TNS 0.000 ns
+   check func/fast hold: PASS 0.052 ns, at least 0.0 ns, TNS 0.000 ns
+   FLAT TIMING PASS
+   flat timing fails on build/flat/final/bad/top_bad.spef as expected
+   UPF CHECK PASS
+   UPF check fails on tests/cases/upf_bad/laredo_ubp.upf as expected
+   VDD     sum     2.812   0.234  limit 24.0 mV: PASS
+   VDD_BP  sum     4.422   0.368  limit 24.0 mV: PASS
+   IR BUDGET PASS
+   VIEWS CHECK part PASS
+   VIEWS CHECK top PASS
+   sram read load: PASS, 256 A_DOUT pins, 0 over 51.2 fF (80% of 64.0), worst u_pos.u_macro/A_DOUT[16] 9.4 fF (14.8% of the limit)
+   sram-read-load-bad: the check did not fail on a pin over a 16 fF limit
+   FLOORPLAN CHECK PASS
+   POWER GROUPS PASS ubp_part
+   POWER GROUPS PASS laredo_ubp
+   power groups fail on build/census/bad/short.tsv and raised.tsv as expected
+
+``sram-read-load-bad`` failed: its doctored limit of 16 fF was set under
+release 1.0's worst read-data net (13.4 fF), and 1.1's worst is 9.4 fF,
+so the check passed where it must fail. The doctored limit is now 4 fF
+(commit after R4); on R4's extraction the check then fails as it must
+(``256 over 3.2 fF``).
+
+Cells by class (``make census`` on R4's databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed cells, fill and diodes apart
+     - Release 1.0 (runs B1, R3)
+     - R4
+   * - Partition / top / block
+     - 24,978 / 26,204 / 126,116
+     - 21,328 / 23,258 / 108,570
+   * - Tie cells, partition / top
+     - 3,479 / 2,844
+     - 546 / 493
+   * - Clock tree, balance, trunk and split cells, partition / top
+     - 1,215 / 1,963
+     - 1,006 / 1,656
+   * - Placement repair buffers (``place*``), partition / top
+     - 1,953 / 4,266
+     - 1,939 / 4,452
+   * - Hold delay cells, partition / top
+     - 778 / 639
+     - 774 / 728
+   * - Setup rebuffering cells (``rebuffer*``), partition / top
+     - not counted apart in B1
+     - 11 / 299
+   * - Inverters, partition / top
+     - 2,082 / not counted apart in B1
+     - 1,415 / 957
+
+Block power by group at the peak window (``make power-groups``), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0 (B1)
+     - R4
+   * - Clock network
+     - 56.57
+     - 28.16
+   * - Registers
+     - 44.59
+     - 45.82
+   * - Combinational
+     - 20.95
+     - 20.74
+   * - SRAM macros
+     - 25.39
+     - 25.39
+   * - Leakage
+     - 0.04
+     - 0.03
+   * - Total
+     - 147.54
+     - 120.15

@@ -74,7 +74,9 @@ flat-timing-bad: flat-export
 # Every SRAM read-data net of the top within 80% of the macro's 64 fF on the
 # routed base, before the ECO, on the sign-off extraction that the ECO reads
 # (the netlist of that extraction names the antenna diodes). The bad case
-# lowers the limit to 16 fF, under the worst net of the runs so far.
+# lowers the limit to 4 fF, which any read-data net with its capture pin and
+# wire exceeds. It was 16 fF, under release 1.0's worst net of 13.4 fF, and
+# did not fail on release 1.1's block, whose worst net is 9.4 fF (run R4).
 RDLOAD_ENV = RDLOAD_NETLIST=$(TOP_ECO_SPEF)/layout/final.v RDLOAD_SPEF=$(TOP_ECO_SPEF)/parasitics/slow_1p08V_125C.spef \
   RDLOAD_PART_LIB=$(PART_RESULTS)/ubp_part_slow.lib
 .PHONY: sram-read-load sram-read-load-bad
@@ -82,8 +84,8 @@ sram-read-load: sram-libs
 	$(RDLOAD_ENV) sta -no_init -exit scripts/sram_read_load.tcl 2>&1 | grep -v '^Warning' | tail -20; exit $${PIPESTATUS[0]}
 
 sram-read-load-bad: sram-libs
-	set -o pipefail; $(RDLOAD_ENV) RDLOAD_LIMIT_FF=16 sta -no_init -exit scripts/sram_read_load.tcl 2>&1 | grep -v '^Warning' | tail -20 \
+	set -o pipefail; $(RDLOAD_ENV) RDLOAD_LIMIT_FF=4 sta -no_init -exit scripts/sram_read_load.tcl 2>&1 | grep -v '^Warning' | tail -20 \
 	  | tee build/sram_read_load_bad.log; \
 	  if ! grep -Eq '^sram read load: FAIL, [0-9]+ A_DOUT pins, [1-9][0-9]* over' build/sram_read_load_bad.log; then \
-	    echo "sram-read-load-bad: the check did not fail on a pin over a 16 fF limit"; exit 1; fi; \
-	  echo "sram-read-load-bad: the check failed on a 16 fF limit, as it must"
+	    echo "sram-read-load-bad: the check did not fail on a pin over a 4 fF limit"; exit 1; fi; \
+	  echo "sram-read-load-bad: the check failed on a 4 fF limit, as it must"

@@ -16,63 +16,68 @@ partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 Release 1.1 recovers the area and power that release 1.0 spent on cells
 that no function needs, and gives the area back in the outline. It is not
 released yet. Its release run R4 (runs/R4-release-1.1.rst), `make signoff`
-from an empty build, signed the partition off at 1.1, also under the
-release bars; the block's flow stopped three times at global route in that
-run, and the block of 1.1 is being built again in it from commit a0c6268.
-Until it has passed its sign-off, release 1.0 below stays the delivered
-layout. Block figures in the table come from trial run T11 on an earlier
-partition (P20), and say so.
+from an empty build, started four times on the same build as the block's
+flow stopped three times at global route and was fixed each time. It
+signed the partition off at 1.1, also under the release bars. The block
+ended SIGNOFF FAIL on one net's slew (`electrical`), with its mutant row
+open as in 1.0, and every other check passed. The ECO fix for that net
+came after R4 (commit 1739f8a) and was tried on a copy of R4's routed
+block (run E13); no release run has built the block with it yet. Release
+1.0 below stays the delivered layout.
 
-| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Release 1.1 |
+| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Release 1.1 (run R4 unless named; commit a0c6268) |
 |---|---|---|
-| Partition sign-off | SIGNOFF PASS, release bars PASS | SIGNOFF PASS (29 passed), release bars SIGNOFF PASS (30 passed) (R4, commit 7a1d78d) |
-| Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | not run on 1.1 yet |
-| Placed cells, partition | 24,978 | 21,309 (P22, the same flow as R4's partition) |
-| Placed cells, top | 26,204 | 23,388 (T11, before the removal of rebuffer chains) |
-| Placed cells, block (goal at most 100,000) | 126,116 | 108,180 (P20 and T11; miss) |
-| Tie cells, partition | 3,479 | 546 (P22) |
-| Cell area, partition | 440,738 um2 | 390,531 um2 (R4) |
-| Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 (R4) |
-| Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 (T11; `make top-check-floorplan` passed on T12's placed top) |
-| Partition utilization, routed | 55.0% | 53.1% (P22) |
-| Power at the peak window, partition | 30.71 mW | 25.59 mW, 16.7% below (R4) |
-| Power at the peak window, block (goal 15% below) | 147.54 mW | 121.43 mW, 17.7% below (T11 on P20's partition of 25.46 mW) |
-| Clock network power, block | 56.57 mW | 29.25 mW (T11, `make power-groups`) |
-| Setup, partition / block | +0.258 / +0.559 ns | +0.237 ns (R4) / -0.245 ns (T11, a chain of 41 rebuffer cells, now removed by the flow; run T12) |
-| Hold, partition / block | +0.005 / +0.076 ns | +0.051 ns (R4) / +0.079 ns (T11) |
-| Clock slew at the block's clock pins | met | 16 of 3,051 pins at up to 172 ps against 150 (T11; leaves over 300 um now keep the larger cell) |
-| Static IR drop at the workload's power, block | 0.392% VDD (R3) | 0.286% worst rail (T11) |
-| Flat timing, both levels | +0.285 / +0.007 ns | not run on 1.1 |
+| Partition sign-off | SIGNOFF PASS, release bars PASS | SIGNOFF PASS (29 passed); release bars SIGNOFF PASS (30 passed) |
+| Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | SIGNOFF FAIL: electrical (slew 2.648 ns against 2.507 ns on one net); open: mutants (25 of 30); 28 passed, DRC and LVS among them |
+| Placed cells, partition (`make census`) | 24,978 | 21,328 |
+| Placed cells, top | 26,204 | 23,258 |
+| Placed cells, block (goal at most 100,000) | 126,116 | 108,570 (miss) |
+| Tie cells, partition / top | 3,479 / 2,844 | 546 / 493 |
+| Clock tree, balance and trunk cells, partition / top | 1,215 / 1,963 | 1,006 / 1,656 |
+| Placement repair buffers (`place*`), partition / top | 1,953 / 4,266 | 1,939 / 4,452 |
+| Hold delay cells, partition / top | 778 / 639 | 774 / 728 |
+| Cell area, partition / top | 440,738 / 458,517 um2 | 390,531 / 411,925 um2 |
+| Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 |
+| Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 |
+| Partition utilization, routed | 55.0% | 53.1% (P22; the same outline and flow) |
+| Power at the peak window, partition | 30.71 mW | 25.59 mW (16.7% below) |
+| Power at the peak window, block (goal 15% below) | 147.54 mW | 120.15 mW (18.6% below) |
+| Block power by group: clock network, registers, logic, SRAM, leakage | 56.57, 44.59, 20.95, 25.39, 0.04 mW | 28.16, 45.82, 20.74, 25.39, 0.03 mW (`make power-groups`) |
+| Setup, partition / block / flat (goal +0.2 ns) | +0.258 / +0.559 / +0.285 ns | +0.237 / +0.371 / +0.261 ns |
+| Hold, partition / block / flat (aim +0.03 ns) | +0.005 / +0.076 / +0.007 ns | +0.051 / +0.080 / +0.052 ns |
+| Clock spread, flat slow corner (at most 0.8 ns) | 0.526 ns | 0.691 ns |
+| Clock slew at the block's clock pins (at most 150 ps) | met | 121 ps |
+| Static IR drop at the workload's power, block | 0.392% VDD | 0.285% worst rail (sign-off); `make ir-budget` PASS |
+| Block DRC, the kit's extra rules | 7,111 s | 2,600 s |
 
 What changed, and why, is in the floorplan chapter ("Size", "Cell count",
 "Partition clock tree", "SRAM clock lead", "Derivation of the die") and
 in runs P16 to P22, T11, T12, B1 (the baseline census and power by
-group), D1 (the block's DRC time), V1 (antenna figures in both LEFs) and
-R4. Open in 1.1:
+group), D1 (the block's DRC time), V1 (antenna figures in both LEFs), R4
+and E13. Open in 1.1:
 
-- The block of 1.1 has not passed its sign-off: R4 is building it. The
-  flow now removes the chains of `rebuffer*` cells that the top's setup
-  repair strings (T11's setup miss; run T12), and repairs at global route
-  in its own hook, whose last full route must end without overflow (R4's
-  first three starts).
-- 108,180 placed cells against the goal of 100,000 (one attempt, T11).
-  Most of the rest are buffers that the kit's fanout limit of 8 needs, and
-  delay cells at the SRAM data inputs, whose 0.3 ns clock budget leaves
-  the write side little lead.
-- The block's mutant row is open as in 1.0, with a `tool:` reason:
-  signoff 1.6d gives the mutant proofs fixed CPU limits that `patience`
-  does not raise (run M1). `make mutant-proof` proves the `config_q`
-  mutant equivalent. `make mutant-assert`, the SRAM wrapper's assertion
-  run on the `A_BIST_EN` mutant, fails as a listed miss, since no run
-  issues an access in that cycle.
-- `patience = 5` in the block's configuration gives the kit's extra DRC
-  rules 300 minutes, about twice the slowest complete run on the block
-  (9,300 s, run R1). The merge without the partition's copies of the kit's
-  cells and the fill of all four sizes, which cut the deck by 43% up to
-  its latch-up rules in run D1, have not yet been through a whole block
-  DRC run.
-- No DRC, LVS, netlist simulation, flat timing or UPF check has run on the
-  1.1 block yet.
+- The block is not signed off. In R4 an `sg13g2_a221oi_1`, which has no
+  larger size, drives one pin 262 um away with a 2.65 ns edge, which the
+  ECO's `repair_design` left. The ECO now puts a buffer beside any driver
+  still over its slew limit on the sign-off extraction; on a copy of
+  R4's routed block (run E13) sign-off's electrical check then passed
+  with setup +0.371 ns and hold +0.081 ns. A release run with that fix,
+  and the block's release bars, have not run.
+- `make signoff` in R4 also failed `sram-read-load-bad`: its doctored
+  limit of 16 fF lay above 1.1's worst read-data net (9.4 fF), so the
+  check did not fail as it must. The doctored limit is now 4 fF.
+- 108,570 placed cells against the goal of 100,000 (one attempt). Most of
+  the rest are buffers that the kit's fanout limit of 8 needs (12,208
+  placement repair buffers), and delay cells at the SRAM data inputs,
+  whose 0.3 ns clock budget leaves the write side little lead.
+- The block's mutant row is open as in 1.0, with a `tool:` reason, tried
+  again in R4 with the same result: signoff 1.6d gives the mutant proofs
+  fixed CPU limits that `patience` does not raise (run M1). `make
+  mutant-proof` proves the `config_q` mutant equivalent. `make
+  mutant-assert`, the SRAM wrapper's assertion run on the `A_BIST_EN`
+  mutant, fails as a listed miss, since no run issues an access in that
+  cycle.
+- The flat clock spread grew from 0.526 to 0.691 ns (limit 0.8 ns).
 
 You can build release 1.0 again from its commit with `git checkout
 3192e30` (or 0d3844f, whose build inputs are the same) and `make signoff`

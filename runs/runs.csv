@@ -44,3 +44,7 @@ P20,ubp_part,routed (kept outline 1853.76 x 1016.82; capture flops keep their in
 P21,ubp_part,routed and whole sign-off (capture flops of twice the drive),func,-0.083,-0.152,0.031,0,0 (sign-off decks),53.1,390290,P21-capture-drive.rst
 P22,ubp_part,routed and whole sign-off (release 1.1 trial: folds of at most three loads),func,0.260,0,0.036,0,0 (sign-off decks),53.1,390132,P22-partition-release-1.1-trial.rst
 T11,laredo_ubp,routed and incremental ECO on P20 (release 1.1 trial),func,-0.245,-0.245,0.079,0,0 (router; deck not run),not read,415227,T11-block-release-1.1-trial.rst
+T12,laredo_ubp,global route on P22's views (rebuffer chains removed; third trial),flow,-0.34,not read,0.10,0,not routed,not read,not read,T12-rebuffer-chains.rst
+R4,ubp_part,routed and whole sign-off (release run of 1.1; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R4-release-1.1.rst
+R4,laredo_ubp,routed ECO and whole sign-off (release run of 1.1; FAIL electrical),func,0.371,0,0.080,0,0 (sign-off decks),not read,411925,R4-release-1.1.rst
+E13,laredo_ubp,ECO with slew buffer on R4's base and whole sign-off,func,0.371,0,0.081,0,0 (sign-off decks),not read,411940,E13-eco-slew-buffer.rst

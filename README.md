@@ -60,9 +60,11 @@ and E13. Open in 1.1:
   larger size, drives one pin 262 um away with a 2.65 ns edge, which the
   ECO's `repair_design` left. The ECO now puts a buffer beside any driver
   still over its slew limit on the sign-off extraction; on a copy of
-  R4's routed block (run E13) sign-off's electrical check then passed
-  with setup +0.371 ns and hold +0.081 ns. A release run with that fix,
-  and the block's release bars, have not run.
+  R4's routed block (run E13) the block's whole sign-off run then passed
+  every check but `record`, which compared with 1.0's figures, and left
+  `mutants` open as in 1.0 (setup +0.371 ns, hold +0.081 ns, DRC
+  2,301 s). A release run with that fix, and the block's release bars,
+  have not run.
 - `make signoff` in R4 also failed `sram-read-load-bad`: its doctored
   limit of 16 fF lay above 1.1's worst read-data net (9.4 fF), so the
   check did not fail as it must. The doctored limit is now 4 fF.

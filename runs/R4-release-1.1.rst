@@ -203,3 +203,13 @@ Block power by group at the peak window (``make power-groups``), mW:
    * - Total
      - 147.54
      - 120.15
+
+The last lines of start 4::
+
+   mutant assert: FAIL, mutant 22 passed the assertion in every run (12 of 12 runs passed)
+   make signoff: failed: laredo_ubp sram-read-load-bad mutant-assert
+
+``mutant-assert`` is the listed miss of run M1. Start 4 began at 00:42
+and ended at 03:44 UTC (the block's flow to views by about 02:20, its
+sign-off run about 50 minutes). The block's release bars were not run: its
+recorded run failed.

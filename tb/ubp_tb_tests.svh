@@ -375,6 +375,7 @@
     load_case("small");
     resets_mid_traffic();
     resets_sweep();
+    resets_release_apart();
     resets_random(4);
   endtask
 
@@ -1186,6 +1187,45 @@
     write_reg(REG_IRQ_STATUS, 32'h7);
     board_fault = 1'b0;
     power_up(64, "bist, after the fault");
+  endtask
+
+  // Both resets released apart: hresetn first and rst_n up to two hclk
+  // periods later, with a SOUND write whose address phase is on the third
+  // hclk edge after hresetn rises. An ERROR leaves SOUND at its reset value,
+  // and an OKAY writes it.
+  task automatic resets_release_apart();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int resp;
+    real delay;
+    string what;
+    for (int point = 0; point < 16; point++) begin
+      delay = real'(point) * 1.7 + real'(rand_below(100)) / 100.0;
+      what = $sformatf("resets, rst_n released %0.2f ns after hresetn", delay);
+      assert_resets(1'b1, 1'b1);
+      #(min_reset_ns);
+      release_resets(1'b0, 1'b1);
+      fork
+        begin
+          #(delay);
+          release_resets(1'b1, 1'b0);
+        end
+        begin
+          wait_fabric_reset_end();
+          ahb_transfer(REG_SOUND, 1'b1, 3'd2, 32'h1234, data, resp);
+        end
+      join
+      wait_hclk(6);
+      read_reg(REG_SOUND, data);
+      expected = resp == RESP_OKAY ? 32'h1234 : reg_reset(REG_SOUND);
+      if (resp == RESP_ABORT) begin
+        fail($sformatf("%s: the SOUND write on the third edge was abandoned", what));
+      end else if (data !== expected) begin
+        fail($sformatf("%s: the SOUND write on the third edge ended %s and SOUND reads %s, expected %s", what, resp_name(resp),
+                       hex32(data), hex32(expected)));
+      end
+    end
+    note("resets: both resets released apart, a write on the third edge after hresetn");
   endtask
 
   // Minimum-length resets of a random kind at a random time of a pass:

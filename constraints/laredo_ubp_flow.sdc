@@ -5,7 +5,7 @@
 # into every flop) at the functional period, and repair their hold.
 source constraints/laredo_ubp_common.sdc
 
-# The test controls are static in functional operation and held by case
-# analysis in every sign-off mode, which times them at the shift period, so
-# the flow times no path from them.
+# The test controls are static in functional operation. Case analysis holds
+# both constant in func, func_off and shift, so no sign-off mode times them,
+# and the flow times no path from them either.
 set_false_path -from [get_ports {test_mode scan_en}]

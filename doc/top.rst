@@ -292,9 +292,10 @@ then both high) and the transfer has no effect. It is given for:
 
 The ``hclk`` half learns of the core reset from two sources. The reset
 synchronizer of ``rst_n`` in ``hclk`` clears the request register at once. A
-second two-flop copy of it (``core_ready``), which is reset to 1 by
-``hresetn``, is what the slave's state decides on, because the first one falls
-asynchronously.
+second two-flop copy of it (``core_ready``) is what the slave's state decides
+on, because the first one falls asynchronously. This copy has no reset, so it
+follows the core reset through ``hresetn`` too, and it never falls after a
+request has been raised unless the core reset asserts again.
 
 Resets during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +339,9 @@ transfer whose address phase falls on one of these two edges is not seen: the
 slave still shows ``hreadyout`` high and OKAY, and the transfer has no effect.
 From the third edge on, transfers are served normally. Your AHB master must
 therefore wait three ``hclk`` edges after ``hresetn`` rises before its first
-transfer.
+transfer. When both resets end close together, a transfer from the third edge
+after ``hresetn`` rises that comes before the fifth edge after ``rst_n``
+rises ends with ERROR and has no effect, because ``core_ready`` is still low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

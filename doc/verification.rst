@@ -141,13 +141,16 @@ requirement that the run covers.
      - Case ``small``. ``hresetn`` alone in a pass and ``rst_n`` alone in the
        drain, each with a write in flight, and both while a channel streams.
        Then a minimum-length reset of each kind started at 30 points 4.1 ns
-       apart across a register write, a u_pos write and a register read, and
-       four resets of random kind at random times of a pass.
+       apart across a register write, a u_pos write and a register read,
+       four resets of random kind at random times of a pass, and both resets
+       released apart at 16 points (``rst_n`` 0 to 27 ns after ``hresetn``)
+       with a SOUND write on the third ``hclk`` edge after ``hresetn``.
      - Port levels during each reset, ERROR for an access started in
        ``rst_n``, the access in flight done as issued or not at all, an
        access in the first ``hclk`` cycle after release, every register and
        four memory words after each reset, the pass through ``hresetn``
-       exact, and recovery after ``rst_n``
+       exact, recovery after ``rst_n``, and SOUND written after OKAY and at
+       its reset value after ERROR
      - R6 and S2, resets at their minimum length, alone and together
    * - ``test=channels``
      - Case ``channels`` (a short and a long channel). Then ``rst_n`` at beat

@@ -57,15 +57,13 @@ module ubp_ahb (
   );
 
   // The core reset synchronizer asserts asynchronously, so it only clears
-  // the request flop. Decisions use this second, synchronized copy. It
-  // resets to ready, so that hresetn alone refuses nothing; a transfer
-  // that starts while the core is still in reset finds its request held
-  // low and ends with ERROR once the copy falls.
-  ubp_sync2 #(
-    .RESET_VALUE (1'b1)
-  ) u_core_sync (
+  // the request flop. Decisions use this second, synchronized copy. It has
+  // no reset, so it follows the core reset through hresetn too. It then
+  // never shows the core reset after a request has been raised behind it,
+  // which would abandon a transfer that the clk half performs.
+  ubp_sync2 u_core_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_ready)
   );

@@ -365,6 +365,12 @@ its synchronizers with ``set_max_delay 8.51`` and no hold check.
      - Your AHB-Lite master must start no transfer before the third
        ``hclk`` edge after ``hresetn`` rises. An earlier transfer sees OKAY
        and has no effect.
+   * - Both
+     - 136.2 ns
+     - As above. A transfer whose address phase is at or after the third
+       ``hclk`` edge after ``hresetn`` rises, but before the fifth after
+       ``rst_n`` rises, is either served or ends with ERROR. An ERROR has
+       no effect.
 
 The lengths are counted in cycles of both clocks, so both clocks must run
 while a reset is asserted. Note that ``rst_n`` also switches the array off

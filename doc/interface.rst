@@ -186,7 +186,13 @@ behind it is in reset.
    * - Both
      - as above
      - as above
-     - as above
+     - As above. An AHB access whose address phase is at or after the third
+       ``hclk`` edge after ``hresetn`` rises, but before the fifth after
+       ``rst_n`` rises, is either served or ends with ERROR. An ERROR has no
+       effect.
+
+``u_pos`` and ``u_wgt`` keep their contents through ``rst_n`` and ``hresetn``,
+so you need not write positions and weights again after a reset.
 
 The minimum length covers the two-flop synchronizers in both directions and
 the request and acknowledge round trip of the register crossing (section
@@ -212,10 +218,12 @@ A channel closes on the first of two events:
   beats are accepted and dropped up to and including the next beat with
   ``s_axis_tlast``, and ERROR.LONG_CHAN is set.
 
-``s_axis_tready`` is low while no stage buffer is free, while the missing
-samples of a short channel are filled, while memory BIST runs and during
-``rst_n``. A channel is fully staged when its last term word is written; the
-stage buffer is then full until its last word has been broadcast.
+``s_axis_tready`` is low between channels while the next channel's stage
+buffer is full, while the missing samples of a short channel are filled,
+while memory BIST runs and during ``rst_n``. The dropped tail of a long
+channel is accepted in any case, also while both stage buffers are full. A
+channel is fully staged when its last term word is written; the stage buffer
+is then full until its last word has been broadcast.
 
 Result stream
 -------------
@@ -262,7 +270,7 @@ Reserved bits read 0.
      - WO
      - 0
      - [0] PASS_START, [1] PWR_ON, [2] PWR_OFF, [3] BIST_START. Each bit is a
-       command; a write with more than one bit set is refused.
+       command; a write with more than one bit set is refused. Reads 0.
    * - 0x008
      - STATUS
      - RO
@@ -375,9 +383,9 @@ ERROR is not zero and IRQ_ENABLE[3] is set. It is computed on ``clk`` and
 reaches the port through a two-flop synchronizer in the ``hclk`` domain.
 
 ``u_pos`` entry w holds detector w: bits 20:0 px, 41:21 py, 62:42 pz (signed,
-1/256 voxel pitch), bit 63 unused. ``u_wgt`` entry w holds detector w's four
-brick weights: bits 16b+15:16b for brick b, unsigned fractions with 16
-fraction bits. Both memories power up undefined and are overwritten by BIST.
+1/256 voxel pitch). Bit 63 has no function but is stored and read back like
+the others. ``u_wgt`` entry w holds detector w's four brick weights: bits
+16b+15:16b for brick b, unsigned fractions with 16 fraction bits. Both memories power up undefined and are overwritten by BIST.
 
 Commands
 --------

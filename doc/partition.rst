@@ -479,10 +479,13 @@ more cycle on each channel start.
      - Every channel
    * - Lane conflict
      - 1 a conflicting step
-     - Only when neighbouring voxels can differ by 4 or more samples, that is
-       with SOUND of about 3 samples a voxel pitch or more. At the reference
-       SOUND of 2.667 they differ by at most 3, so the lanes' samples always
-       lie in two adjacent words.
+     - Only at ``LANES`` = 2, when neighbouring voxels can differ by 4 or
+       more samples, that is with SOUND of about 3 samples a voxel pitch or
+       more. At the reference SOUND of 2.667 they differ by at most 3, so the
+       lanes' samples always lie in two adjacent words. A pass whose
+       detectors lie within about 40 voxel pitches of the brick, at SOUND
+       above about 3, can fall to about 70% of the peak. The built size,
+       ``LANES`` = 1, has no lane conflicts and stays near 98% at high SOUND.
    * - Overdue write
      - 1 a forced cycle
      - Only when a bank is read for 8 cycles in a row while a write waits

@@ -177,10 +177,12 @@ Clocks, resets and modes
      - AHB-Lite slave, its half of the register crossing, the ``irq`` output
        register
 
-The clocks are asynchronous. Every signal that crosses between them passes a
-two-flop synchronizer, or is held data qualified by a synchronized handshake
-signal (section "Register crossing" in the interface chapter). ``pwr_good`` is
-asynchronous and synchronized in ``clk``.
+The clocks are asynchronous. Either clock may run slower than its rated
+period, at any ratio to the other, and ``hclk`` may be stopped while no AHB
+transfer is in progress and no reset is asserted. Every signal that crosses
+between them passes a two-flop synchronizer, or is held data qualified by a
+synchronized handshake signal (section "Register crossing" in the interface
+chapter). ``pwr_good`` is asynchronous and synchronized in ``clk``.
 
 .. list-table::
    :header-rows: 1

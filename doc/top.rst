@@ -266,8 +266,9 @@ For a register write whose address phase is sampled at ``hclk`` edge H0:
 
 A memory read takes two more ``clk`` cycles between C3 and the acknowledge,
 and one more if the broadcast holds the port. With the two clocks at their
-periods this gives 6 or 7 ``hclk`` wait states for a register and 6 to 8 for a
-memory word, depending on the phase of the clocks. The return to zero of the
+rated periods a register access or a memory write gets 5 or 6 ``hclk`` wait states,
+depending on the phase of the clocks, and a memory read 7. A memory access
+gets one more when the broadcast holds the port. The return to zero of the
 handshake runs after ``hreadyout`` has risen. A following transfer takes its
 address phase at once but raises its request only after the acknowledge has
 fallen.
@@ -393,10 +394,9 @@ write sees the outcome.
      - ARRAY_ON, not ENGINE_BUSY, not BIST_BUSY, INGEST_IDLE, both stage
        buffers empty
 
-A refused command sets ERROR.REFUSED. BIST_START also requires that BIST is
-not already running, which the command table of the interface chapter leaves
-out. The AHB memory path is idle by construction when a command is decoded,
-because the crossing carries one transfer at a time.
+A refused command sets ERROR.REFUSED. The AHB memory path is idle by
+construction when a command is decoded, because the crossing carries one
+transfer at a time.
 
 ENGINE_BUSY is PASS_BUSY, DRAIN_BUSY, or the registered ``st_busy`` of any
 partition. A pass that waits for channels that never arrive keeps ENGINE_BUSY

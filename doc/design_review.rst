@@ -86,8 +86,8 @@ First review
      - Either reset clears both halves of the handshake; a waiting transfer
        ends with ERROR; each reset's minimum length covers the round trip.
      - ``test=resets`` (each reset alone and both, at minimum length, swept
-       over every cycle of a crossing transfer, an access in the first cycle
-       after release)
+       over every cycle of a crossing transfer, both released apart, an
+       access in the first cycle after release)
    * - R7
      - BIST started during a drain reads ``u_voxel0`` in the cycle before
        ``A_BIST_EN`` rises, which the macro forbids and its model ignores.

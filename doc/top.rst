@@ -90,8 +90,8 @@ once and releases after two edges of its clock, and each is bypassed by
    * - ``u_rst_sync_ahb``
      - ``hresetn``
      - ``hclk``
-     - The AHB slave, the ``hclk`` half of the crossing and the ``irq``
-       synchronizer
+     - The AHB slave, the ``hclk`` half of the crossing except
+       ``core_ready``, and the ``irq`` synchronizer
    * - ``u_rst_sync_core_hclk``
      - ``rst_n``
      - ``hclk``

@@ -260,11 +260,8 @@ synchronizer.
 RTL freeze
 ----------
 
-The RTL under rtl/ is frozen. Both levels have been taken through the flow on
-it to GDS, and the partition's sign-off run passes every check but the mutant
-figure of the testbench. From now on an RTL change needs a reason from a
-sign-off report, a review or a failing test, and the commit that makes it
-names that reason. One open report can call for such a change: the block's
-proof against the RTL finds registers that synthesis merged (the pending
-list, ``laredo_ubp:rtl``). Changes to the testbench, the constraints and the
-flow scripts go on as before.
+The RTL under rtl/ is frozen, and both levels have been taken through the
+flow on it to GDS. An RTL change needs a reason from a sign-off report, a
+review or a failing test, and the commit that makes it names that reason.
+Changes to the testbench, the constraints and the flow scripts go on as
+before.

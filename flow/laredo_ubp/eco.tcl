@@ -128,6 +128,41 @@ dict for {net pins} $hclk_leaves {
 source $::env(TOP_FLOW_DIR)/clock_split.tcl
 split_clock_fanout eco
 
+# Give the flops at the far end of a clock leaf a buffer of their own, at
+# their centre. The tree can leave a leaf buffer far from its flops: in run
+# R5 an sg13g2_buf_8 drove six u_ingest flops 600 um away, with a 164 ps
+# edge at typical against the specification's 150 ps. Sign-off holds the
+# flops' clock pins to that limit at typical, and their slow edges were
+# 1.38 times the typical ones (226 against 164 ps), so 0.165 ns at slow
+# keeps the typical edge near 120 ps, 20% inside the limit. Clock gates on
+# the trunks are left as they are. In R5 the flops that this selects were
+# the earliest sinks of the block, so the buffer's delay does not widen the
+# spread.
+set clock_pin_slew 0.165
+set far_flops [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[llength [get_property $pin clocks]] == 0} continue
+  if {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+  dict lappend far_flops [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net pins} $far_flops {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x}]
+    set y [expr {$y + $flop_y}]
+  }
+  set count [llength $pins]
+  set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+  puts [format "eco: clock leaf %s, %d flops over %.3f ns, sg13g2_buf_8 inserted at (%.1f, %.1f)" $net $count $clock_pin_slew {*}$location]
+}
+puts "eco: [dict size $far_flops] clock leaf buffers inserted"
+
 # Repair slew, load and setup on the sign-off parasitics, then hold. The
 # margins are small, since the parasitics are the sign-off ones.
 repair_design -slew_margin 20 -cap_margin 15 -verbose

@@ -46,6 +46,7 @@ CLOCK_REASONS = [
     ("fanout splits (post_cts.tcl, clock_split.tcl)", r".*_split_\d+$|\w+_clock_split\d*$"),
     ("balance and drive buffers (clock_balance.tcl)", r"clk_(balance|leaf_drive|sram_drive)_\d+"),
     ("hclk leaf delay (eco.tcl)", r"eco_hclk_delay\d*$"),
+    ("far flop buffers (eco.tcl)", r"eco_clock_leaf\d*$"),
 ]
 
 # Buffers and delay cells on data nets, by the command that names them.

@@ -1150,6 +1150,12 @@ clock wire:
 or not, so that the bus's port registers stay within the specification's
 port skew.
 
+The tree builder can leave a leaf buffer far from its flops (about 600 um
+in run R5). On the routed block the ECO therefore gives every flop whose
+clock edge is over 0.165 ns at slow on the sign-off extraction a
+``sg13g2_buf_8`` at the centre of those flops, one for each leaf, which
+keeps their typical edge near 120 ps against the 150 ps limit.
+
 .. list-table::
    :header-rows: 1
 

@@ -49,3 +49,6 @@ R4,ubp_part,routed and whole sign-off (release run of 1.1; release bars PASS),fu
 R4,laredo_ubp,routed ECO and whole sign-off (release run of 1.1; FAIL electrical),func,0.371,0,0.080,0,0 (sign-off decks),not read,411925,R4-release-1.1.rst
 E13,laredo_ubp,ECO with slew buffer on R4's base and whole sign-off,func,0.371,0,0.081,0,0 (sign-off decks),not read,411940,E13-eco-slew-buffer.rst
 C1,laredo_ubp,RTL bench (test=resets with both resets released apart; before and after the register crossing fix),func,not run,not run,not run,not run,not run,not run,not run,C1-resets-released-apart.rst
+R5,ubp_part,routed and whole sign-off (make signoff from an empty build; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R5-register-crossing-layout.rst
+R5,laredo_ubp,"routed ECO and whole sign-off, start 1 (FAIL clocks: flop clock-pin slew 164 ps at typical)",func,0.399,0,0.080,0,0 (sign-off decks),not read,411160,R5-register-crossing-layout.rst
+R5,laredo_ubp,"ECO with far-flop clock buffers on start 1's base and whole sign-off, start 2 (OPEN mutants; release bars FAIL mutants)",func,0.399,0,0.081,0,0 (sign-off decks),not read,411227,R5-register-crossing-layout.rst

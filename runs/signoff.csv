@@ -5,19 +5,19 @@ laredo_ubp,bench_cycles,66111
 laredo_ubp,bench_peak_from_ns,31882.7
 laredo_ubp,bench_peak_to_ns,529011
 laredo_ubp,bench_throughput_pct,99.13
-laredo_ubp,cell_area_um2,411925
+laredo_ubp,cell_area_um2,411227
 laredo_ubp,core_area_um2,9.30725e+06
 laredo_ubp,die_area_um2,9.31024e+06
-laredo_ubp,excepted_endpoints,4806
+laredo_ubp,excepted_endpoints,4802
 laredo_ubp,exceptions,17
-laredo_ubp,hold_slack_ns,0.080499
+laredo_ubp,hold_slack_ns,0.080501
 laredo_ubp,max_delays_ns,8.51
 laredo_ubp,period_ns,8.51
-laredo_ubp,power_mw,120.146
-laredo_ubp,setup_slack_ns,0.371255
-laredo_ubp,synth_cells,16186
-laredo_ubp,timed_endpoints,23736
-laredo_ubp,wire_length_um,2.24329e+06
+laredo_ubp,power_mw,120.877
+laredo_ubp,setup_slack_ns,0.399068
+laredo_ubp,synth_cells,16101
+laredo_ubp,timed_endpoints,23730
+laredo_ubp,wire_length_um,2.23866e+06
 ubp_part,bench_banks_cycles,18750
 ubp_part,bench_boundary_cycles,8766
 ubp_part,bench_cycles,66111

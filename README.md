@@ -9,77 +9,73 @@ the finished bricks out on a 32-bit AXI4-Stream. Detector positions and brick
 weights are written over AHB-Lite. The block `laredo_ubp` (on VDD) holds the
 partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
-![Routed block, runs R2 and R3](runs/top_route.png)
+![Routed block, run R5](runs/top_route.png)
 
-## Release 1.1, in progress
+## Current layout: run R5
 
-Release 1.1 recovers the area and power that release 1.0 spent on cells
-that no function needs, and gives the area back in the outline. It is not
-released yet. Its release run R4 (runs/R4-release-1.1.rst), `make signoff`
-from an empty build, started four times on the same build as the block's
-flow stopped three times at global route and was fixed each time. It
-signed the partition off at 1.1, also under the release bars. The block
-ended SIGNOFF FAIL on one net's slew (`electrical`), with its mutant row
-open as in 1.0, and every other check passed. The ECO fix for that net
-came after R4 (commit 1739f8a) and was tried on a copy of R4's routed
-block (run E13); no release run has built the block with it yet. Release
-1.0 below stays the delivered layout.
+The layout of both levels is run R5 (runs/R5-register-crossing-layout.rst):
+`make signoff` from an empty build in a fresh clone of commit 0e4e01f,
+whose RTL carries the register crossing fix of run C1. The block's sign-off
+then failed on the clock-pin slew of six flops at the far end of one clock
+leaf; the ECO got a step for such flops (commit 1a40d75), and the block's
+ECO, views and sign-off ran again on the same routed base. The partition
+is signed off: SIGNOFF PASS, also under the release bars. The block is
+**not signed off**: SIGNOFF OPEN on its mutant figure alone, 25 of 30
+against a bar of 26 as in release 1.0, and under the release bars SIGNOFF
+FAIL on that figure alone. Every other check of both levels passes, and so
+do the project's own checks on the final netlists. R5's layout is not
+released: release 1.0 stays the layout of record, whose figures the
+integration chapter gives.
 
-| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Release 1.1 (run R4 unless named; commit a0c6268) |
+| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Run R5 (commits 0e4e01f and 1a40d75) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS, release bars PASS | SIGNOFF PASS (29 passed); release bars SIGNOFF PASS (30 passed) |
-| Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | SIGNOFF FAIL: electrical (slew 2.648 ns against 2.507 ns on one net); open: mutants (25 of 30); 28 passed, DRC and LVS among them |
+| Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | SIGNOFF OPEN on mutants (25 of 30), 29 passed; release bars SIGNOFF FAIL on mutants alone, 30 passed |
 | Placed cells, partition (`make census`) | 24,978 | 21,328 |
-| Placed cells, top | 26,204 | 23,258 |
-| Placed cells, block (goal at most 100,000) | 126,116 | 108,570 (miss) |
-| Tie cells, partition / top | 3,479 / 2,844 | 546 / 493 |
-| Clock tree, balance and trunk cells, partition / top | 1,215 / 1,963 | 1,006 / 1,656 |
-| Placement repair buffers (`place*`), partition / top | 1,953 / 4,266 | 1,939 / 4,452 |
-| Hold delay cells, partition / top | 778 / 639 | 774 / 728 |
-| Cell area, partition / top | 440,738 / 458,517 um2 | 390,531 / 411,925 um2 |
+| Placed cells, top | 26,204 | 23,058 |
+| Placed cells, block (goal at most 100,000) | 126,116 | 108,370 (miss) |
+| Tie cells, partition / top | 3,479 / 2,844 | 546 / 477 |
+| Placement repair buffers (`place*`), partition / top | 1,953 / 4,266 | 1,939 / 4,181 |
+| Hold delay cells, partition / top | 778 / 639 | 774 / 825 |
+| Cell area, partition / top | 440,738 / 458,517 um2 | 390,531 / 411,227 um2 |
 | Die, partition | 1,873.44 x 1,020.60 um, 1.912 mm2 | 1,853.76 x 1,016.82 um, 1.885 mm2 |
 | Die, block | 3,776.88 x 2,517.48 um, 9.508 mm2 | 3,737.52 x 2,491.02 um, 9.310 mm2 |
 | Partition utilization, routed | 55.0% | 53.1% (P22; the same outline and flow) |
 | Power at the peak window, partition | 30.71 mW | 25.59 mW (16.7% below) |
-| Power at the peak window, block (goal 15% below) | 147.54 mW | 120.15 mW (18.6% below) |
-| Block power by group: clock network, registers, logic, SRAM, leakage | 56.57, 44.59, 20.95, 25.39, 0.04 mW | 28.16, 45.82, 20.74, 25.39, 0.03 mW (`make power-groups`) |
-| Setup, partition / block / flat (goal +0.2 ns) | +0.258 / +0.559 / +0.285 ns | +0.237 / +0.371 / +0.261 ns |
-| Hold, partition / block / flat (aim +0.03 ns) | +0.005 / +0.076 / +0.007 ns | +0.051 / +0.080 / +0.052 ns |
-| Clock spread, flat slow corner (at most 0.8 ns) | 0.526 ns | 0.691 ns |
-| Clock slew at the block's clock pins (at most 150 ps) | met | 121 ps |
-| Static IR drop at the workload's power, block | 0.392% VDD | 0.285% worst rail (sign-off); `make ir-budget` PASS |
-| Block DRC, the kit's extra rules | 7,111 s | 2,600 s |
+| Power at the peak window, block (goal 15% below) | 147.54 mW | 120.88 mW (18.1% below) |
+| Block power by group: clock network, registers, logic, SRAM, leakage | 56.57, 44.59, 20.95, 25.39, 0.04 mW | 28.87, 45.83, 20.75, 25.39, 0.03 mW (`make power-groups`) |
+| Setup, partition / block / flat (goal +0.2 ns) | +0.258 / +0.559 / +0.285 ns | +0.237 / +0.399 / +0.261 ns |
+| Hold, partition / block / flat (aim +0.03 ns) | +0.005 / +0.076 / +0.007 ns | +0.051 / +0.081 / +0.052 ns |
+| Clock insertion, flat slow corner (at most 5.1 ns) | 3.772 ns | 3.840 ns |
+| Clock spread, flat slow corner (at most 0.8 ns) | 0.526 ns | 0.732 ns |
+| Clock-pin slew of the block's flops, typical (at most 150 ps) | met | 110 ps |
+| Static IR drop at the workload's power, block | 0.392% VDD | 0.242% worst rail (VSS, sign-off); `make ir-budget` PASS |
+| Block DRC, the kit's extra rules | 7,111 s | 1,426 s |
 
-What changed, and why, is in the floorplan chapter ("Size", "Cell count",
-"Partition clock tree", "SRAM clock lead", "Derivation of the die") and
-in runs P16 to P22, T11, T12, B1 (the baseline census and power by
-group), D1 (the block's DRC time), V1 (antenna figures in both LEFs), R4
-and E13. Open in 1.1:
+What changed since 1.0, and why, is in the floorplan chapter ("Size",
+"Cell count", "Partition clock tree", "SRAM clock lead", "Derivation of
+the die") and in runs P16 to P22, T11, T12, B1 (the baseline census and
+power by group), D1 (the block's DRC time), V1 (antenna figures in both
+LEFs), R4, E13, C1 and R5. Open:
 
-- The block is not signed off. In R4 an `sg13g2_a221oi_1`, which has no
-  larger size, drives one pin 262 um away with a 2.65 ns edge, which the
-  ECO's `repair_design` left. The ECO now puts a buffer beside any driver
-  still over its slew limit on the sign-off extraction; on a copy of
-  R4's routed block (run E13) the block's whole sign-off run then passed
-  every check but `record`, which compared with 1.0's figures, and left
-  `mutants` open as in 1.0 (setup +0.371 ns, hold +0.081 ns, DRC
-  2,301 s). A release run with that fix, and the block's release bars,
-  have not run.
-- `make signoff` in R4 also failed `sram-read-load-bad`: its doctored
-  limit of 16 fF lay above 1.1's worst read-data net (9.4 fF), so the
-  check did not fail as it must. The doctored limit is now 4 fF.
-- 108,570 placed cells against the goal of 100,000 (one attempt). Most of
-  the rest are buffers that the kit's fanout limit of 8 needs (12,208
+- The block's mutant row, with a `tool:` reason, tried again in R5 with
+  the same result: signoff 1.6d gives the mutant proofs fixed CPU limits
+  that `patience` does not raise (run M1). `make mutant-proof` proves the
+  `config_q` mutant equivalent. `make mutant-assert`, the SRAM wrapper's
+  assertion run on the `A_BIST_EN` mutant, fails as a listed miss, since
+  no run issues an access in that cycle.
+- 108,370 placed cells against the goal of 100,000 (one attempt). Most of
+  the rest are buffers that the kit's fanout limit of 8 needs (11,937
   placement repair buffers), and delay cells at the SRAM data inputs,
   whose 0.3 ns clock budget leaves the write side little lead.
-- The block's mutant row is open as in 1.0, with a `tool:` reason, tried
-  again in R4 with the same result: signoff 1.6d gives the mutant proofs
-  fixed CPU limits that `patience` does not raise (run M1). `make
-  mutant-proof` proves the `config_q` mutant equivalent. `make
-  mutant-assert`, the SRAM wrapper's assertion run on the `A_BIST_EN`
-  mutant, fails as a listed miss, since no run issues an access in that
-  cycle.
-- The flat clock spread grew from 0.526 to 0.691 ns (limit 0.8 ns).
+- The top has more hold delay cells than in 1.0 (825 against 639).
+- The flat clock spread grew from 0.526 to 0.732 ns (limit 0.8 ns).
+- The clock pins of two SRAMs, `u_stage1` and `u_wgt`, have 158 and
+  153 ps edges at typical, and 19 clock gates on the trunks up to 0.32 ns
+  at slow. Sign-off's clock check counts neither, and neither was changed.
+- After its repair the ECO's own estimate reads -0.993 ns of setup slack,
+  on the old extraction of the unchanged nets; sign-off then reads
+  +0.399 ns on the new one. The path behind the estimate was not read.
 
 You can build release 1.0 again from its commit with `git checkout
 3192e30` (or 0d3844f, whose build inputs are the same) and `make signoff`
@@ -204,7 +200,8 @@ miss, `make signoff` ends with `make signoff: failed: mutant-assert` even
 when every other step passes. It stays out of CI. Run R2 took
 about four hours on 15 cores, of which about two and a half were one file
 of the kit's extra DRC rules in the block's sign-off; run R3 took 3 hours
-15 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
+15 minutes. In run R5 both levels reached their sign-off verdicts 1 hour
+48 minutes after the start, and the scripts took about 40 minutes more. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
 must start after its level's recorded run. Other targets:
 
 | Target | What it does |

@@ -52,3 +52,5 @@ C1,laredo_ubp,RTL bench (test=resets with both resets released apart; before and
 R5,ubp_part,routed and whole sign-off (make signoff from an empty build; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R5-register-crossing-layout.rst
 R5,laredo_ubp,"routed ECO and whole sign-off, start 1 (FAIL clocks: flop clock-pin slew 164 ps at typical)",func,0.399,0,0.080,0,0 (sign-off decks),not read,411160,R5-register-crossing-layout.rst
 R5,laredo_ubp,"ECO with far-flop clock buffers on start 1's base and whole sign-off, start 2 (OPEN mutants; release bars FAIL mutants)",func,0.399,0,0.081,0,0 (sign-off decks),not read,411227,R5-register-crossing-layout.rst
+R6,ubp_part,routed and whole sign-off (make signoff as one command at 3cb052c; databases equal to R5's; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R6-one-command-rebuild.rst
+R6,laredo_ubp,routed ECO and whole sign-off (make signoff as one command; databases equal to R5's; OPEN mutants; release bars FAIL mutants),func,0.399,0,0.081,0,0 (sign-off decks),not read,411227,R6-one-command-rebuild.rst

@@ -18,8 +18,11 @@ The layout of both levels is run R5 (runs/R5-register-crossing-layout.rst):
 whose RTL carries the register crossing fix of run C1. The block's sign-off
 then failed on the clock-pin slew of six flops at the far end of one clock
 leaf; the ECO got a step for such flops (commit 1a40d75), and the block's
-ECO, views and sign-off ran again on the same routed base. The partition
-is signed off: SIGNOFF PASS, also under the release bars. The block is
+ECO, views and sign-off ran again on the same routed base. Run R6
+(runs/R6-one-command-rebuild.rst), `make signoff` as one command from an
+empty build at commit 3cb052c, built the same routed databases (equal
+sha1 of every final database) and gave the same verdicts and figures. The
+partition is signed off: SIGNOFF PASS, also under the release bars. The block is
 **not signed off**: SIGNOFF OPEN on its mutant figure alone, 25 of 30
 against a bar of 26 as in release 1.0, and under the release bars SIGNOFF
 FAIL on that figure alone. Every other check of both levels passes, and so
@@ -56,7 +59,7 @@ What changed since 1.0, and why, is in the floorplan chapter ("Size",
 "Cell count", "Partition clock tree", "SRAM clock lead", "Derivation of
 the die") and in runs P16 to P22, T11, T12, B1 (the baseline census and
 power by group), D1 (the block's DRC time), V1 (antenna figures in both
-LEFs), R4, E13, C1 and R5. Open:
+LEFs), R4, E13, C1, R5 and R6. Open:
 
 - The block's mutant row, with a `tool:` reason, tried again in R5 with
   the same result: signoff 1.6d gives the mutant proofs fixed CPU limits
@@ -200,8 +203,7 @@ miss, `make signoff` ends with `make signoff: failed: mutant-assert` even
 when every other step passes. It stays out of CI. Run R2 took
 about four hours on 15 cores, of which about two and a half were one file
 of the kit's extra DRC rules in the block's sign-off; run R3 took 3 hours
-15 minutes. In run R5 both levels reached their sign-off verdicts 1 hour
-48 minutes after the start, and the scripts took about 40 minutes more. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
+15 minutes, and run R6 1 hour 54 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
 must start after its level's recorded run. Other targets:
 
 | Target | What it does |

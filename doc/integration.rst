@@ -8,9 +8,17 @@ netlist, parasitics, constraints and UPF. The layout of record is release
 1.0, built by ``make signoff`` as one command in run R2 and built again,
 equal at every stage, by run R3, the closure run of record. The partition is
 signed off. The block is not, because the testbench catches 25 of 30 of
-its mutants against a bar of 26 (section "Open items"). Every other
-sign-off check and every project check passes on it. Section "Figures"
-holds every measured figure.
+its mutants against a bar of 26 (section "Open items"). Release 1.0
+predates the register crossing mend (top chapter, "Register crossing"):
+when ``rst_n`` rises between the first and the second ``hclk`` edge after
+``hresetn`` rises, an AHB transfer whose address phase is on the third
+``hclk`` edge after ``hresetn`` rises can end with ERROR and still take
+effect. The interface chapter's "Both" row therefore does not hold for
+release 1.0, and the testbench's ``test=resets`` fails on its RTL. Every
+other check of its sign-off, and every project check of its own commit,
+passed on it in run R3. Of the checks added since, besides
+``test=resets``, ``make mutant-assert`` fails, a listed miss on the current
+checkout as well (README). Section "Figures" holds every measured figure.
 
 The ports, the protocols and the register map are given in the interface
 chapter. The power sequence and the reset rules are the specification's
@@ -35,7 +43,8 @@ at x = 374, 1,121, 1,869, 2,616 and 3,364 um for VDD (VDD_BP and VSS 40 and
 80 um east of each) on the north edge. It is not released, and every other
 figure in this chapter is release 1.0's and was not read again on R5's
 layout. Build release 1.0 from its commit (README) to integrate the layout
-of record.
+of record, which lacks the register crossing mend (first paragraph of this
+chapter).
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,10 @@ against a bar of 26 as in release 1.0, and under the release bars SIGNOFF
 FAIL on that figure alone. Every other check of both levels passes, and so
 do the project's own checks on the final netlists. R5's layout is not
 released: release 1.0 stays the layout of record, whose figures the
-integration chapter gives.
+integration chapter gives. Release 1.0 lacks the register crossing mend, so
+with both resets released apart an AHB transfer can end with ERROR and
+still take effect, and the testbench's `test=resets` fails on it
+(integration chapter, first paragraph).
 
 | Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Run R5 (commits 0e4e01f and 1a40d75) |
 |---|---|---|
@@ -94,8 +97,9 @@ partition `ubp_part` is signed off: SIGNOFF PASS, also under the release
 bars. The block `laredo_ubp` is **not signed off**: SIGNOFF OPEN on one row,
 its mutant figure, 25 of 30 against a bar of 26, which four attempts have
 not closed (signoff/pending). Every other check of the block's sign-off
-passes, and so do the project's own checks on the final netlists (netlist
-simulations, flat timing, UPF, IR budget, views, SRAM model, floorplan).
+passed in that run, and so did the project's own checks on the final
+netlists (netlist simulations, flat timing, UPF, IR budget, views, SRAM
+model, floorplan).
 
 | Target | Limit | Measured in run R3 (equal to R2) |
 |---|---|---|

@@ -416,7 +416,8 @@ Both benches passed all twelve runs (9.6 s of simulation at the block level,
 
 Run M1 repeated the block's check alone (``--only mutants``), with
 ``patience`` unset and at 5, and gave the same figures and the same
-survivors.
+survivors. Run M2 tried it once more at ``patience`` 5 with signoff 1.6d
+on commit b352db4's sources, with the same figures and survivors.
 
 .. list-table::
    :header-rows: 1

@@ -64,8 +64,8 @@ the die") and in runs P16 to P22, T11, T12, B1 (the baseline census and
 power by group), D1 (the block's DRC time), V1 (antenna figures in both
 LEFs), R4, E13, C1, R5 and R6. Open:
 
-- The block's mutant row, with a `tool:` reason, tried again in R5 with
-  the same result: signoff 1.6d gives the mutant proofs fixed CPU limits
+- The block's mutant row, with a `tool:` reason, tried again in R5 and
+  alone in run M2 (runs/M2-block-mutants-retry.rst) with the same result: signoff 1.6d gives the mutant proofs fixed CPU limits
   that `patience` does not raise (run M1). `make mutant-proof` proves the
   `config_q` mutant equivalent. `make mutant-assert`, the SRAM wrapper's
   assertion run on the `A_BIST_EN` mutant, fails as a listed miss, since

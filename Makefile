@@ -150,7 +150,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_SCRIPTS = sims flat-timing flat-timing-bad upf-check upf-check-bad ir-budget ir-budget-bad ir-maps \
   views-check views-check-bad views-compare sram-model-check sram-model-check-bad sram-read-load sram-read-load-bad \
-  part-check-route top-check-route census power-groups power-groups-bad mutant-proof mutant-proof-bad mutant-assert
+  part-check-route top-check-route tm2-space tm2-space-bad census power-groups power-groups-bad mutant-proof mutant-proof-bad mutant-assert
 signoff:
 	mkdir -p build/signoff
 	failed=""; \
@@ -197,3 +197,4 @@ part-clean:
 -include tb/sram.mk
 -include scripts/mutant_proof.mk
 -include scripts/census.mk
+-include scripts/drc.mk

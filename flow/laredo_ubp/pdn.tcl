@@ -68,18 +68,21 @@ proc draw_strap {net_name layer_name x_min x_max y_min y_max} {
 # pdngen cuts VDD over the partitions, which have no VDD pin, so the
 # TopMetal2 straps for the three supplies are drawn here over the whole die.
 # The northmost group lies against the north edge, where the taps are.
+# Straps wider than 5 um that run side by side for more than 50 um need
+# 5 um between them (the kit's rule TM2.bR), so they are 6 um apart.
 set strap_pitch [expr {round(100.0 * $dbu)}]
 set rail_width [expr {round(16.0 * $dbu)}]
-set rail_step [expr {round(20.0 * $dbu)}]
+set rail_space [expr {round(6.0 * $dbu)}]
+set rail_step [expr {$rail_width + $rail_space}]
 set north_y [expr {[$die yMax] - round(2.0 * $dbu) - 2 * $rail_step - $rail_width}]
 
 # Each tap group holds a VDD tap on its strap and stubs for VDD_BP and VSS
 # that run north through gaps cut in the straps above them, so that a chip
 # wire on TopMetal2 reaches every tap from the north edge. A gap leaves
-# 4 um to the stub, as between the straps.
+# the same space to the stub as between the straps.
 set tap_width $rail_width
 set stub_step [expr {round(40.0 * $dbu)}]
-set gap_side [expr {$tap_width / 2 + round(4.0 * $dbu)}]
+set gap_side [expr {$tap_width / 2 + $rail_space}]
 set tap_x {}
 for {set tap 0} {$tap < 5} {incr tap} {
   # Put each tap's centre on a whole micron, which keeps its edges on the

@@ -24,7 +24,7 @@ build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance  : "0.064"' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: signoff part-signoff-run part-signoff-release part-check-route sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-model ci-bench ci-top part-clean
+.PHONY: signoff part-signoff-run part-signoff-release part-check-route sram-libs part-synth part-floorplan part-place part-clean-floorplan part-clean-place part-place-repair part-check-place part-abstract part-early part-image ci-part-place ci ci-model ci-bench ci-sim ci-top part-clean
 .PHONY: part-cts part-clean-cts part-clock-report part-route part-clean-route part-finish part-views part-route-image part-clock-report-routed
 
 # partition flow, stage by stage
@@ -123,11 +123,12 @@ part-route-image: part-finish
 
 ci-part-place: part-check-place part-check-floorplan part-early
 
-# continuous integration: sources and bench, the partition through
-# placement, and the early sign-off of the top on its synthesized netlist
+# continuous integration: sources and bench, the power-up bench on the RTL,
+# the partition through placement, and the early sign-off of the top on its
+# synthesized netlist
 TOP_NETLIST = build/flow_top/results/ihp-sg13g2/laredo_ubp/base/1_2_yosys.v
 
-ci: ci-model ci-bench ci-part-place ci-top
+ci: ci-model ci-bench ci-sim ci-part-place ci-top
 
 ci-model:
 	python3 -m pytest -q tests
@@ -135,6 +136,8 @@ ci-model:
 ci-bench:
 	signoff run signoff/ubp_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ubp_part.bench
 	signoff run signoff/laredo_ubp.toml --only lock,design,bench,coverage,mutants --out build/signoff/laredo_ubp.bench
+
+ci-sim: sim-powerup sim-powerup-bad
 
 ci-top: part-abstract top-check-floorplan-bad
 	$(MAKE) --no-print-directory top-synth PART_VIEWS=$(PART_ABSTRACT)
@@ -148,7 +151,7 @@ ci-top: part-abstract top-check-floorplan-bad
 # figures of both sign-off runs are written to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_SCRIPTS = sims flat-timing flat-timing-bad upf-check upf-check-bad ir-budget ir-budget-bad ir-maps \
+SIGNOFF_SCRIPTS = sims sim-powerup sim-powerup-bad flat-timing flat-timing-bad upf-check upf-check-bad ir-budget ir-budget-bad ir-maps \
   views-check views-check-bad views-compare sram-model-check sram-model-check-bad sram-read-load sram-read-load-bad \
   part-check-route top-check-route tm2-space tm2-space-bad census power-groups power-groups-bad mutant-proof mutant-proof-bad mutant-assert
 signoff:

@@ -378,6 +378,10 @@ STATUS fields:
      - INGEST_IDLE
      - Ingest is between channels (no beat of a channel accepted yet)
 
+A partition is busy while it holds broadcast words or has a pass under way.
+Nothing is broadcast before the first accepted PASS_START after ``rst_n``,
+so until then ENGINE_BUSY reads 0, through any power-up included.
+
 ``irq`` is high while (IRQ_STATUS & IRQ_ENABLE[2:0]) is not zero, or while
 ERROR is not zero and IRQ_ENABLE[3] is set. It is computed on ``clk`` and
 reaches the port through a two-flop synchronizer in the ``hclk`` domain.

@@ -1027,7 +1027,7 @@ five taps on the north edge.
      - 36 straps over the north partitions, and over the south ones only
        outside the south pins' corridor
    * - TopMetal2
-     - 16 um straps, 4 um apart, groups of three at 100 um pitch
+     - 16 um straps, 6 um apart, groups of three at 100 um pitch
      - VDD, VDD_BP, VSS
      - whole die
    * - TopMetal2
@@ -1058,6 +1058,20 @@ it is left without a via to TopMetal1. A last pdngen pass adds the vias between 
 TopMetal2. Before run R2 the taps of the three rails stood one above the
 other on their straps, and a chip wire from the north could reach only the
 VDD taps.
+
+The straps are 6 um apart, and each gap around a stub leaves the stub 6 um
+on both sides. The kit's recommended rule TM2.bR asks for 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um, and sign-off's
+DRC deck leaves it out. The kit's own table for it (``run_drc.py
+--table=topmetal2``) takes the pairs with shielding on, and in KLayout 0.30.8
+the wide copy of a strap then shields the strap's own edge, so the table
+reports nothing on two 16 um straps 4 um apart. ``make tm2-space``
+(``scripts/check_tm2_space.py``) takes the same pairs with shielding off on
+the block's GDS, and ``make tm2-space-bad`` shows that it finds that pair
+and passes a pair 6 um apart beside it. Release 1.0 and run R5 have the
+straps 4 um apart. The check counts 60 places on R5's grid, drawn again
+from its script on the current floorplan, and release 1.0's grid was not
+checked (README, "Known issues").
 
 The TopMetal1 copies of the partition straps let the top's analysis carry
 VDD_BP from the north edge to the south partitions. A 15 um TopMetal1 strap

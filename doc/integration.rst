@@ -18,7 +18,10 @@ release 1.0, and the testbench's ``test=resets`` fails on its RTL. Every
 other check of its sign-off, and every project check of its own commit,
 passed on it in run R3. Of the checks added since, besides
 ``test=resets``, ``make mutant-assert`` fails, a listed miss on the current
-checkout as well (README). Section "Figures" holds every measured figure.
+checkout as well (README). The block's TopMetal2 straps lie 4 um apart,
+against the 5 um of the kit's recommended rule TM2.bR, which sign-off's DRC
+deck leaves out (README, "Known issues"). Section "Figures" holds every
+measured figure.
 
 The ports, the protocols and the register map are given in the interface
 chapter. The power sequence and the reset rules are the specification's
@@ -263,7 +266,11 @@ northmost group ends 2 um inside the north edge. A VDD tap is a pin on the
 northmost VDD strap. A VDD_BP or VSS tap is a stub of its own net that rises
 from its strap to the same height as the VDD strap, 40 or 80 um east of the
 VDD tap, through a gap cut in each strap above it. Each gap leaves 4 um to
-the stub on both sides.
+the stub on both sides. The straps and the stubs of release 1.0 are 4 um
+apart, less than the 5 um that the kit's recommended rule TM2.bR asks
+beside lines wider than 5 um over more than 50 um. The flow now draws them
+6 um apart, with the taps at the same x and the northmost strap still
+ending 2 um inside the north edge (floorplan chapter, "Block power grid").
 
 .. list-table::
    :header-rows: 1

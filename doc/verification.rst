@@ -816,6 +816,46 @@ Beyond these, the bench leaves the following out:
 * The bench runs at the nominal periods only. It does not vary the clock
   ratio beyond the seeded ``hclk`` phase.
 
+Power-up bench
+--------------
+
+The files of the testbench and its cases are held by sign-off's ``lock``
+check, so a test that they lack is added as a bench of the project's own.
+``sim/powerup_tb.sv`` drives the RTL at the ports with the host and board
+model of the netlist benches (``sim/netsim_host.svh``) and runs in
+Verilator with the PDK's cell models and the macro model of the testbench:
+
+.. code-block:: sh
+
+   make sim-powerup sim-powerup-bad
+
+The bench applies ``rst_n`` alone at its minimum length 48 times. After
+each reset it writes SETTLE (8 in the first round, one more in each round
+after it), sends PWR_ON and reads STATUS back to back. Every read must be
+exactly 0x00000210 (PWR_BUSY and INGEST_IDLE) until the array is on, and
+then 0x00000208 (ARRAY_ON and INGEST_IDLE) for four reads, and IRQ_STATUS
+must then read PWR_DONE alone. Nothing is broadcast before PASS_START, so
+ENGINE_BUSY must stay low (interface chapter, "Register map"). With SETTLE
+growing by one cycle a round, the reads of the 48 rounds fall in each of
+the first 40 ``clk`` cycles after the sequencer reaches its on state. That
+was measured once with a trace of the sequencer and of the register bank's
+STATUS reads, bound in beside the bench in a copy outside the repository.
+
+``make sim-powerup-bad`` runs the same bench on a copy of the RTL in
+``build/sim/powerup/bad_rtl`` whose ``u_bcast.tag_valid_q`` resets to ones
+(``ubp_bcast.sv`` line 169). That copy leaves two CFG words in the
+broadcast FIFO after every ``rst_n``. They reach the partitions when the
+clamps open and hold ENGINE_BUSY high for three cycles from the fifth
+cycle after the sequencer reaches its on state, and the bench fails::
+
+   [15812.28 ns] ERROR: round 9, SETTLE 17: STATUS read 5 is 0x0000020a, expected 0x00000210 or 0x00000208
+
+The testbench reads STATUS in a power-up until ARRAY_ON is set, and in
+``test=power`` once more after PWR_DONE reaches ``irq``. None of those reads
+falls in the three cycles, and all twelve runs pass on that copy (Verilator,
+the plusargs of ``design.json``, Verilator seed 1). Both targets run in
+``make ci``. The bench runs on the RTL only, not on the netlists.
+
 Netlist simulations
 -------------------
 

@@ -189,7 +189,8 @@ The test command, which CI runs:
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the partition flow through placement with its checks and
+on both levels, the power-up bench on the RTL and on its bad copy
+(`make sim-powerup sim-powerup-bad`), the partition flow through placement with its checks and
 early sign-off, the floorplan check (including a doctored case that must
 fail), and the top's synthesis on the placed partition's abstract with early
 sign-off. A fresh clone ran it in 16 minutes 40 seconds.
@@ -199,10 +200,11 @@ sign-off. A fresh clone ran it in 16 minutes 40 seconds.
 rebuilds both levels from the checkout to GDS and their hand-off views, runs
 `signoff run` whole on the partition beside the block's flow and then on the
 block, both with `--record`, and then the project's own checks on the final
-netlists (`SIGNOFF_SCRIPTS` in the Makefile: netlist simulations, flat
-timing, UPF, IR budget and maps, view read-back, SRAM model, routed
-floorplan checks, SRAM read-data loads, cell census and power by group,
-and the mutant stand-ins). Since `make mutant-assert` fails as a listed
+netlists (`SIGNOFF_SCRIPTS` in the Makefile: netlist simulations, the
+power-up bench on the RTL, flat timing, UPF, IR budget and maps, view
+read-back, SRAM model, routed floorplan checks, SRAM read-data loads, the
+TopMetal2 space rule, cell census and power by group, and the mutant
+stand-ins). Since `make mutant-assert` fails as a listed
 miss, `make signoff` ends with `make signoff: failed: mutant-assert` even
 when every other step passes. It stays out of CI. Run R2 took
 about four hours on 15 cores, of which about two and a half were one file
@@ -219,6 +221,8 @@ must start after its level's recorded run. Other targets:
 | `make top-eco` | ECO on the routed block from its sign-off extraction, routed again and finished as flow variant eco |
 | `make top-views`, `make top-signoff` | Block hand-off views, and the block's whole sign-off run |
 | `make sims` | Scan shift through all 11 chains, four-state reset, array off and memory BIST on the final netlists, each with a bad input that must fail |
+| `make sim-powerup`, `make sim-powerup-bad` | STATUS read back to back through 48 power-ups after `rst_n` on the RTL, and on a copy of the RTL whose `u_bcast.tag_valid_q` resets to ones, which must fail (verification chapter, "Power-up bench") |
+| `make tm2-space`, `make tm2-space-bad` | The kit's recommended rule TM2.bR, which sign-off's DRC deck leaves out, on the block's GDS, and two straps 4 um apart that must fail |
 | `make flat-timing`, `make flat-timing-bad` | Both levels flat in OpenSTA: insertion, spread, partition and SRAM clock budgets, slack per mode and corner; and its doctored input |
 | `make part-check-floorplan`, `make part-check-route`, `make top-check-floorplan`, `make top-check-route` | Floorplan and scan targets of the placed and routed levels |
 | `make upf-check`, `make upf-check-bad` | The UPF against the final block netlist and database, and a UPF with one clamp left out |
@@ -261,7 +265,7 @@ needs a reason from a sign-off report, a review or a failing test.
 | doc/ | Specification, interface, partition and top chapters, floorplan, model, verification, design review |
 | rtl/ | SystemVerilog: common wrappers, partition, top |
 | tb/ | Self-checking testbench of the block |
-| sim/ | Netlist simulations: scan shift, four-state reset, array off, memory BIST |
+| sim/ | Netlist simulations (scan shift, four-state reset, array off, memory BIST) and the power-up bench on the RTL |
 | model/, scripts/ | Bit-exact reference model, case generator, floorplan check, flat timing |
 | constraints/, flow/, upf/ | SDC by level and mode, flow scripts by level, UPF |
 | signoff/ | Sign-off configuration, the specification's locked limits and the pending list |

@@ -39,13 +39,13 @@ orientation in this chapter holds for the block placed R0 and is read from
 the abstract of run R2. The geometry changes only if the partition outline
 is derived again (floorplan chapter, "Derivation of the die").
 
-The layout that ``make signoff`` builds from the current checkout (run R5)
+The layout that ``make signoff`` builds from the current checkout (run R7)
 is not release 1.0's. Its outline is derived again: a block of 3,737.52 x
 2,491.02 um (9.310 mm2) with partitions of 1,853.76 x 1,016.82 um, and taps
 at x = 374, 1,121, 1,869, 2,616 and 3,364 um for VDD (VDD_BP and VSS 40 and
-80 um east of each) on the north edge. It is not released, and every other
-figure in this chapter is release 1.0's and was not read again on R5's
-layout. Build release 1.0 from its commit (README) to integrate the layout
+80 um east of each) on the north edge. Its TopMetal2 straps are 6 um apart.
+It is not released, and every other figure in this chapter is release
+1.0's and was not read again on R7's layout. Build release 1.0 from its commit (README) to integrate the layout
 of record, which lacks the register crossing mend (first paragraph of this
 chapter).
 

@@ -54,3 +54,5 @@ R5,laredo_ubp,"routed ECO and whole sign-off, start 1 (FAIL clocks: flop clock-p
 R5,laredo_ubp,"ECO with far-flop clock buffers on start 1's base and whole sign-off, start 2 (OPEN mutants; release bars FAIL mutants)",func,0.399,0,0.081,0,0 (sign-off decks),not read,411227,R5-register-crossing-layout.rst
 R6,ubp_part,routed and whole sign-off (make signoff as one command at 3cb052c; databases equal to R5's; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R6-one-command-rebuild.rst
 R6,laredo_ubp,routed ECO and whole sign-off (make signoff as one command; databases equal to R5's; OPEN mutants; release bars FAIL mutants),func,0.399,0,0.081,0,0 (sign-off decks),not read,411227,R6-one-command-rebuild.rst
+R7,ubp_part,routed and whole sign-off (make signoff as one command at 6036672; R5's inputs and figures; release bars PASS),func,0.237,0,0.051,0,0 (sign-off decks),not read,390531,R7-topmetal2-spacing.rst
+R7,laredo_ubp,routed ECO and whole sign-off (TopMetal2 straps 6 um apart; TM2.bR 0 places; OPEN mutants; release bars FAIL mutants),func,0.398,0,0.081,0,0 (sign-off decks and TM2.bR),not read,411227,R7-topmetal2-spacing.rst

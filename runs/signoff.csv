@@ -10,11 +10,11 @@ laredo_ubp,core_area_um2,9.30725e+06
 laredo_ubp,die_area_um2,9.31024e+06
 laredo_ubp,excepted_endpoints,4802
 laredo_ubp,exceptions,17
-laredo_ubp,hold_slack_ns,0.080501
+laredo_ubp,hold_slack_ns,0.080513
 laredo_ubp,max_delays_ns,8.51
 laredo_ubp,period_ns,8.51
 laredo_ubp,power_mw,120.877
-laredo_ubp,setup_slack_ns,0.399068
+laredo_ubp,setup_slack_ns,0.398358
 laredo_ubp,synth_cells,16101
 laredo_ubp,timed_endpoints,23730
 laredo_ubp,wire_length_um,2.23866e+06

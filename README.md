@@ -9,31 +9,32 @@ the finished bricks out on a 32-bit AXI4-Stream. Detector positions and brick
 weights are written over AHB-Lite. The block `laredo_ubp` (on VDD) holds the
 partitions, 20 SRAM macros, the power sequencer and the memory BIST.
 
-![Routed block, run R5](runs/top_route.png)
+![Routed block, run R7](runs/top_route.png)
 
-## Current layout: run R5
+## Current layout: run R7
 
-The layout of both levels is run R5 (runs/R5-register-crossing-layout.rst):
-`make signoff` from an empty build in a fresh clone of commit 0e4e01f,
-whose RTL carries the register crossing fix of run C1. The block's sign-off
-then failed on the clock-pin slew of six flops at the far end of one clock
-leaf; the ECO got a step for such flops (commit 1a40d75), and the block's
-ECO, views and sign-off ran again on the same routed base. Run R6
-(runs/R6-one-command-rebuild.rst), `make signoff` as one command from an
-empty build at commit 3cb052c, built the same routed databases (equal
-sha1 of every final database) and gave the same verdicts and figures. The
-partition is signed off: SIGNOFF PASS, also under the release bars. The block is
-**not signed off**: SIGNOFF OPEN on its mutant figure alone, 25 of 30
-against a bar of 26 as in release 1.0, and under the release bars SIGNOFF
-FAIL on that figure alone. Every other check of both levels passes, and so
-do the project's own checks on the final netlists. R5's layout is not
-released: release 1.0 stays the layout of record, whose figures the
-integration chapter gives. Release 1.0 lacks the register crossing mend, so
-with both resets released apart an AHB transfer can end with ERROR and
-still take effect, and the testbench's `test=resets` fails on it
-(integration chapter, first paragraph).
+The layout of both levels is run R7 (runs/R7-topmetal2-spacing.rst):
+`make signoff` as one command from an empty build in a fresh clone of
+commit 6036672. It is the layout of run R5
+(runs/R5-register-crossing-layout.rst), whose RTL carries the register
+crossing fix of run C1 and whose ECO has the clock leaf step of commit
+1a40d75, with one change: the block's TopMetal2 straps lie 6 um apart
+instead of 4 um, for the kit's recommended rule TM2.bR (section "Known
+issues"). Placement, routing and the ECO's changes are R5's, and so is
+every figure but those that the extraction beside the straps moves. The
+partition is signed off: SIGNOFF PASS, also under the release bars. The
+block is **not signed off**: SIGNOFF OPEN on its mutant figure alone, 25
+of 30 against a bar of 26 as in release 1.0, and under the release bars
+SIGNOFF FAIL on that figure alone. Every other check of both levels
+passes, and so do the project's own checks on the final netlists, but for
+the listed miss `make mutant-assert`. R7's layout is not released: release
+1.0 stays the layout of record, whose figures the integration chapter
+gives. Release 1.0 lacks the register crossing mend, so with both resets
+released apart an AHB transfer can end with ERROR and still take effect,
+and the testbench's `test=resets` fails on it (integration chapter, first
+paragraph). Its TopMetal2 straps are 4 um apart.
 
-| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Run R5 (commits 0e4e01f and 1a40d75) |
+| Figure | Release 1.0 (runs R3, B1; commit 0d3844f) | Run R7 (commit 6036672) |
 |---|---|---|
 | Partition sign-off | SIGNOFF PASS, release bars PASS | SIGNOFF PASS (29 passed); release bars SIGNOFF PASS (30 passed) |
 | Block sign-off | SIGNOFF OPEN on mutants (25 of 30) | SIGNOFF OPEN on mutants (25 of 30), 29 passed; release bars SIGNOFF FAIL on mutants alone, 30 passed |
@@ -50,19 +51,20 @@ still take effect, and the testbench's `test=resets` fails on it
 | Power at the peak window, partition | 30.71 mW | 25.59 mW (16.7% below) |
 | Power at the peak window, block (goal 15% below) | 147.54 mW | 120.88 mW (18.1% below) |
 | Block power by group: clock network, registers, logic, SRAM, leakage | 56.57, 44.59, 20.95, 25.39, 0.04 mW | 28.87, 45.83, 20.75, 25.39, 0.03 mW (`make power-groups`) |
-| Setup, partition / block / flat (goal +0.2 ns) | +0.258 / +0.559 / +0.285 ns | +0.237 / +0.399 / +0.261 ns |
+| Setup, partition / block / flat (goal +0.2 ns) | +0.258 / +0.559 / +0.285 ns | +0.237 / +0.398 / +0.261 ns |
 | Hold, partition / block / flat (aim +0.03 ns) | +0.005 / +0.076 / +0.007 ns | +0.051 / +0.081 / +0.052 ns |
-| Clock insertion, flat slow corner (at most 5.1 ns) | 3.772 ns | 3.840 ns |
-| Clock spread, flat slow corner (at most 0.8 ns) | 0.526 ns | 0.732 ns |
+| Clock insertion, flat slow corner (at most 5.1 ns) | 3.772 ns | 3.841 ns |
+| Clock spread, flat slow corner (at most 0.8 ns) | 0.526 ns | 0.733 ns |
 | Clock-pin slew of the block's flops, typical (at most 150 ps) | met | 110 ps |
-| Static IR drop at the workload's power, block | 0.392% VDD | 0.242% worst rail (VSS, sign-off); `make ir-budget` PASS |
-| Block DRC, the kit's extra rules | 7,111 s | 1,426 s |
+| Static IR drop at the workload's power, block | 0.392% VDD | 0.239% worst rail (VSS, sign-off); `make ir-budget` PASS |
+| Block DRC, the kit's extra rules | 7,111 s | 1,332 s |
+| TopMetal2 places under 5 um beside a line wider than 5 um (rule TM2.bR, `make tm2-space`) | not checked (straps 4 um apart) | 0 |
 
 What changed since 1.0, and why, is in the floorplan chapter ("Size",
 "Cell count", "Partition clock tree", "SRAM clock lead", "Derivation of
 the die") and in runs P16 to P22, T11, T12, B1 (the baseline census and
 power by group), D1 (the block's DRC time), V1 (antenna figures in both
-LEFs), R4, E13, C1, R5 and R6. Open:
+LEFs), R4, E13, C1, R5, R6 and R7. Open:
 
 - The block's mutant row, with a `tool:` reason, tried again in R5 and
   alone in run M2 (runs/M2-block-mutants-retry.rst) with the same result: signoff 1.6d gives the mutant proofs fixed CPU limits
@@ -75,13 +77,15 @@ LEFs), R4, E13, C1, R5 and R6. Open:
   placement repair buffers), and delay cells at the SRAM data inputs,
   whose 0.3 ns clock budget leaves the write side little lead.
 - The top has more hold delay cells than in 1.0 (825 against 639).
-- The flat clock spread grew from 0.526 to 0.732 ns (limit 0.8 ns).
+- The flat clock spread grew from 0.526 to 0.733 ns (limit 0.8 ns).
 - The clock pins of two SRAMs, `u_stage1` and `u_wgt`, have 158 and
   153 ps edges at typical, and 19 clock gates on the trunks up to 0.32 ns
-  at slow. Sign-off's clock check counts neither, and neither was changed.
+  at slow (read in R5, on the same clock tree as R7's). Sign-off's clock
+  check counts neither, and neither was changed.
 - After its repair the ECO's own estimate reads -0.993 ns of setup slack,
   on the old extraction of the unchanged nets; sign-off then reads
-  +0.399 ns on the new one. The path behind the estimate was not read.
+  +0.398 ns on the new one (R7). The path behind the estimate was not
+  read.
 
 You can build release 1.0 again from its commit with `git checkout
 3192e30` (or 0d3844f, whose build inputs are the same) and `make signoff`
@@ -182,6 +186,16 @@ Open in this release:
   nanometres in the kit's own layout (`scripts/sram_pin_grid.py`,
   runs/R3-closure-run.rst).
 
+## Known issues
+
+These break a rule of the kit or a limit of the project that the sign-off
+command does not check, so they are listed here and not in
+signoff/pending.
+
+| Name | Figure | State |
+|---|---|---|
+| `laredo_ubp:drc:rule/TM2.bR` | TopMetal2 straps 16 um wide and 4 um apart over the die, where the kit's recommended rule asks for 5 um beside a line wider than 5 um over more than 50 um: 60 places on R5's grid, drawn again from its script (runs/R7-topmetal2-spacing.rst) | Open in release 1.0, the layout of record, and in R5. The flow draws the straps 6 um apart since commit da82e97, and R7's block has 0 places (`make tm2-space`). Sign-off's DRC deck leaves the rule out, and the kit's own table for it reports nothing on such straps in KLayout 0.30.8 (floorplan chapter, "Block power grid") |
+
 ## Using the repository
 
 The test command, which CI runs:
@@ -193,7 +207,8 @@ on both levels, the power-up bench on the RTL and on its bad copy
 (`make sim-powerup sim-powerup-bad`), the partition flow through placement with its checks and
 early sign-off, the floorplan check (including a doctored case that must
 fail), and the top's synthesis on the placed partition's abstract with early
-sign-off. A fresh clone ran it in 16 minutes 40 seconds.
+sign-off. A fresh clone of commit a944b54 ran it through `.ci/run` in 13
+minutes 14 seconds, beside run R7.
 
     make signoff
 
@@ -209,7 +224,7 @@ miss, `make signoff` ends with `make signoff: failed: mutant-assert` even
 when every other step passes. It stays out of CI. Run R2 took
 about four hours on 15 cores, of which about two and a half were one file
 of the kit's extra DRC rules in the block's sign-off; run R3 took 3 hours
-15 minutes, and run R6 1 hour 54 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
+15 minutes, run R6 1 hour 54 minutes and run R7 2 hours 4 minutes. `make part-signoff-release` and `make top-signoff-release` then apply the release bars to the same layouts; each
 must start after its level's recorded run. Other targets:
 
 | Target | What it does |

@@ -45,9 +45,9 @@ is not release 1.0's. Its outline is derived again: a block of 3,737.52 x
 at x = 374, 1,121, 1,869, 2,616 and 3,364 um for VDD (VDD_BP and VSS 40 and
 80 um east of each) on the north edge. Its TopMetal2 straps are 6 um apart.
 It is not released, and every other figure in this chapter is release
-1.0's and was not read again on R7's layout. Build release 1.0 from its commit (README) to integrate the layout
-of record, which lacks the register crossing mend (first paragraph of this
-chapter).
+1.0's and was not read again on R7's layout. Build release 1.0 from its
+commit (README) to integrate the layout of record, which lacks the register
+crossing mend (first paragraph of this chapter).
 
 .. list-table::
    :header-rows: 1

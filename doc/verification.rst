@@ -839,7 +839,7 @@ ENGINE_BUSY must stay low (interface chapter, "Register map"). With SETTLE
 growing by one cycle a round, the reads of the 48 rounds fall in each of
 the first 40 ``clk`` cycles after the sequencer reaches its on state. That
 was measured once with a trace of the sequencer and of the register bank's
-STATUS reads, bound in beside the bench in a copy outside the repository.
+STATUS reads, added to a copy of the bench outside the repository.
 
 ``make sim-powerup-bad`` runs the same bench on a copy of the RTL in
 ``build/sim/powerup/bad_rtl`` whose ``u_bcast.tag_valid_q`` resets to ones
